@@ -349,9 +349,10 @@ carry the SRAM address, bits [10:3] of the scoreboard index.
      - one pipe output credit returned by the merge
 
 The slice holds ``OUT_CREDITS`` credits for each output after reset, and the
-top holds ``CREDITS`` admission credits for each slice. An ACK, a transmit
-event and a debug read may arrive in the same cycle and are queued in that
-order. A debug read uses the reserved intake entry and no admission credit.
+top holds ``CREDITS`` admission credits for each slice. A transmit event, an
+ACK and a debug read may arrive in the same cycle and are queued in that
+order, so the top sends an ACK and a transmit event for one slice in the same
+cycle only when the transmit event was accepted first or in the same cycle. A debug read uses the reserved intake entry and no admission credit.
 The top sends at most one debug read at a time, and the reserved entry is free
 again when ``dbg_rdata_valid`` is seen.
 
@@ -385,8 +386,9 @@ Where requests meet
    * - register access while the core is in reset or sweep
      - ``reg_error``, no effect
    * - ``CONTROL`` write during traffic
-     - takes effect on operations admitted after the write is acknowledged;
-       ready falls no later than the cycle after
+     - takes effect on every operation admitted after the write is
+       acknowledged; an operation admitted while the write is in progress may
+       see either value
    * - ``rtx_ready`` or ``pipe_ready`` held low
      - the slice stops taking operations when its output credits run out,
        then the admission credits run out and ``ack_ready`` and ``tx_ready``
