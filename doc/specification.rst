@@ -307,3 +307,550 @@ the next-segment stage. Because the write lags to ``t+7``, the intake compares
 each operation's address with the three operations ahead of it that have not
 been written, and each loop takes the newest matching result in place of the
 SRAM data.
+
+Floorplan
+---------
+
+Both levels are built from one netlist in two revisions. ``base`` is the
+full outline. ``strip`` lowers the north edge of every slice, and of the
+top, by the same amount to leave room for the receive packet buffer north of
+the block, and it moves no pin. Outlines below are core outlines, and the die
+adds no margin at either level.
+
+Slice
+~~~~~
+
+The slice is a rectangle with every pin on its south edge. Its
+``2 + RANGES/2`` SRAMs (``fakeram_256x128``, 16.72 x 84.0 um, signal pins on
+the west edge on M4) stand in one row along the north edge in mirrored pairs.
+The first SRAM of a pair is placed MY and the second R0, so that their pin
+edges face a logic channel between them. The back edges of neighboring pairs
+abut, and the outer SRAMs stand at the west and east edges of the core. SRAMs
+are used in R0 and MY only, which keeps their M4 pins horizontal. Intake and
+output logic lie along the south edge next to the pins, and the merge lies in
+the middle of the band under the SRAMs.
+
+The two SRAMs of a pair have 534 signal pins spread over the full height of
+their pin edges, with the read data at the south end and the address, enables
+and clock at the north end. All 534 wires pass the south end of the channel
+on the vertical layers. At half the capacity of M3 (0.036 um pitch) and M5
+(0.048 um pitch), 24.3 tracks per um, the channel must be 22 um wide. Every
+SRAM has a 2 um placement keep-out, which leaves 18 um rows in the channel.
+Rows narrower than 14 um beside a macro receive no taps, so the back edges
+abut rather than leave a narrow gap.
+
+.. list-table:: SRAM placement at ``RANGES`` = 8, west to east
+   :header-rows: 1
+
+   * - SRAM
+     - orientation
+     - x of the lower-left corner (um)
+   * - ``range_ram0``
+     - MY
+     - 0.00
+   * - ``range_ram1``
+     - R0
+     - 38.72
+   * - ``ctrl_ram0``
+     - MY
+     - 55.44
+   * - ``ctrl_ram1``
+     - R0
+     - 94.16
+   * - ``range_ram2``
+     - MY
+     - 110.88
+   * - ``range_ram3``
+     - R0
+     - 149.60
+
+The control pair takes the middle position (the west one of the two middle
+positions when the pair count is even), and range pairs are added on either
+side. With an odd SRAM count the last range SRAM is placed MY at the east end
+with a 22 um channel of its own along the east edge, which keeps its rows wide
+enough for taps. The SRAM origins lie on multiples of 0.048 um in y, as high
+as the core allows, so that every SRAM pin lies on an M4 track. With the
+outlines below this puts them at y = 68.784 um in ``base`` and 57.984 um in
+``strip``.
+
+The slice width is the SRAM row, 16.72 um per SRAM and 22 um per channel,
+rounded up to a multiple of 0.432 um. That step is a whole number of
+placement sites (0.054 um) and of M5 tracks, so every slice pin falls on a
+track of the top.
+
+.. list-table:: Slice width and top length against ``RANGES``
+   :header-rows: 1
+
+   * - ``RANGES``
+     - SRAMs
+     - SRAM area (um2)
+     - slice width (um)
+     - top length (um)
+   * - 6
+     - 5
+     - 7,022
+     - 149.904
+     - 1,214.35
+   * - 8
+     - 6
+     - 8,427
+     - 166.320
+     - 1,345.68
+   * - 10
+     - 7
+     - 9,831
+     - 205.200
+     - 1,656.72
+   * - 12
+     - 8
+     - 11,236
+     - 222.048
+     - 1,791.50
+
+The slice height is the largest whole number of rows (0.27 um) at which
+utilization is still at least the target of its revision, 52% in ``base`` and
+56% in ``strip``. Utilization counts standard cells, taps and macros over the
+core area. The figures below are the first estimate at ``RANGES`` = 8 (about
+27,000 cells) and will be replaced by the first synthesis, which also fixes
+``RANGES``.
+
+.. list-table:: Slice outline from the first estimate
+   :header-rows: 1
+
+   * - item
+     - ``base``
+     - ``strip``
+   * - standard cells with scan and buffers
+     - 4,700 um2
+     - 4,700 um2
+   * - taps and end cells
+     - 110 um2
+     - 110 um2
+   * - SRAMs (6 x 1,404.5 um2)
+     - 8,427 um2
+     - 8,427 um2
+   * - core area at the target
+     - 25,456 um2
+     - 23,637 um2
+   * - core outline, width x height
+     - 166.32 x 152.82 um
+     - 166.32 x 142.02 um
+   * - rows
+     - 566
+     - 526
+   * - core area
+     - 25,417 um2
+     - 23,621 um2
+   * - utilization
+     - 52.1%
+     - 56.0%
+   * - band under the SRAMs
+     - 68.8 um
+     - 58.0 um
+
+The strip lowers the north edge of the slice by 40 rows (10.80 um), and the
+SRAM row moves down with it. Pins keep their position relative to the
+south-west corner of the slice.
+
+The 534 slice pins are on M5 along the south edge, at least two tracks
+(0.096 um) apart, which takes about 51 um of the edge. They are grouped by
+interface, with ``clk`` in the middle of the edge.
+
+Top
+~~~
+
+The top is a long rectangle. The eight slices stand in one row along its north
+edge, ``u_slice0`` at the west end, and the spine runs under them along the
+whole south edge. The spine holds all of the top's own logic:
+
+* at the west end, the ACK and transmit intakes, admission and the west
+  broadcast register,
+* in the middle, the mid-spine broadcast register, both round-robin merges,
+  the register port and the reset synchronizers,
+* at the east end, the ``rtx_`` and ``pipe_`` port registers.
+
+Slices 0 to 3 take the ACK and transmit words from the wires that feed the
+mid-spine register, and slices 4 to 7 take them from that register, so the
+broadcast passes each point of the spine once.
+
+Channels between slices are 2.16 um wide. They carry no logic. At that width
+no placement row fits between the 2 um keep-outs of two slices, so no untapped
+row is made, and the channels stay well inside the limit of 12 um. The slice
+pitch is 168.48 um, and slice ``i`` has its origin at x = 168.48 i um,
+y = 56.16 um.
+
+Above the slices the top owns only M7, which is vertical, so every east-west
+wire of the top runs in the spine on M2, M4 and M6, with M2 left to local
+wiring. The spine height is set by the horizontal track count at its busiest
+point, just west of the middle units. The count below follows the port widths
+of the interface description, with the tags included, and does not depend on
+``RANGES``.
+
+.. list-table:: Wires crossing the spine just west of the middle
+   :header-rows: 1
+
+   * - group
+     - make-up
+     - wires
+   * - ACK broadcast word, once
+     - 300 shared bits and the valid bits of slices 4 to 7
+     - 304
+   * - transmit word, once
+     - 60 shared bits and the valid bits of slices 4 to 7
+     - 64
+   * - outputs of slices 0 to 3
+     - 4 x (62 retransmit + 45 pipe)
+     - 428
+   * - output credits to slices 0 to 3
+     - 4 x 2
+     - 8
+   * - admission credit and sweep done of slices 4 to 7
+     - 4 x 2
+     - 8
+   * - debug answers and counter increments of slices 0 to 3
+     - 4 x (33 + 6)
+     - 156
+   * - debug read to slices 0 to 3
+     - 13 shared bits and 4 valid bits
+     - 17
+   * - register wires
+     - 2 intake enables, rule 3 enable, 2 accepted counts, core ready
+     - 6
+   * - clock, reset and scan
+     - ``clk``, core reset, ``scan_en``, chain 16 out and back
+     - 5
+   * - total
+     -
+     - 996
+
+M4 (0.048 um pitch) and M6 (0.064 um pitch) give 36.5 horizontal tracks per
+um. At half that capacity, 996 wires need 54.6 um. The spine height is
+rounded up to 56.16 um, a multiple of 4.32 um, so that the slice origins fall
+on rows and on the M4 and M6 track grids. That height gives 1,023 tracks at
+half capacity. The global route of the top must show no overflow in the
+spine.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - item
+     - ``base``
+     - ``strip``
+   * - length
+     - 1,345.68 um
+     - 1,345.68 um
+   * - height
+     - 208.98 um
+     - 198.18 um
+   * - spine height
+     - 56.16 um
+     - 56.16 um
+   * - area
+     - 281,220 um2
+     - 266,687 um2
+
+The length is eight slices and seven channels. The height is the spine and a
+slice, so the strip lowers the north edge of the top by the same 10.80 um.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west
+     - ``ack_*``, ``tx_*``
+     - 370
+     - M4
+   * - east
+     - ``rtx_*``, ``pipe_*``
+     - 115
+     - M4
+   * - south
+     - ``reg_*``, ``clk``, ``mgmt_clk``, ``rst_n``, ``mgmt_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 121
+     - M5
+   * - north
+     - none
+     - 0
+     -
+
+West and east pins lie within the spine's height, at least two M4 tracks
+apart (the west pins take about 36 um), so the strip moves none of them.
+The register port pins and ``clk`` lie in the middle of the south edge, and the
+scan pins of chains 2i and 2i+1 below slice i.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal and clock layers
+     - supply layers
+   * - slice
+     - M1 to M6
+     - M1, M2, M5, M6
+   * - top
+     - M1 to M7
+     - M1, M2, M5 to M9
+
+M8 and M9 carry power only.
+
+Clocking and test
+-----------------
+
+Clocks
+~~~~~~
+
+``clk`` and ``mgmt_clk`` are asynchronous to each other in every mode. In
+``func`` each runs at its own period, and in ``shift`` both run at 20 ns with
+``scan_en`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 1.25 ns
+     - 20 ns
+     - 35 ps
+     - 8 ps
+   * - ``mgmt_clk``
+     - 5.0 ns
+     - 20 ns
+     - 150 ps
+     - 8 ps
+
+Port budgets apply in ``func`` and are measured from the mean clock arrival at
+the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input or output delay
+   * - ``ack_*``
+     - ``clk``
+     - 440 ps
+   * - ``tx_*``
+     - ``clk``
+     - 625 ps
+   * - ``rtx_*``, ``pipe_*``
+     - ``clk``
+     - 560 ps
+   * - ``reg_*``
+     - ``mgmt_clk``
+     - 2.25 ns
+
+Clock trees
+~~~~~~~~~~~
+
+The slice has its own ``clk`` tree from its clock pin in the middle of the
+south edge. The SRAM clock pins are sinks of the register tree, not of a
+separate branch. They sit at the north end of the SRAM pin edges and are the
+farthest sinks of the slice.
+
+``clk`` enters the top in the middle of the south edge and its tree runs along
+the spine to the top's registers and to the clock pin of each slice. The top's
+tree is balanced against the insertion latency that the slice timing views
+give for the slice's registers, so that registers on both sides of the slice
+boundary see the same arrival. ``mgmt_clk`` feeds only the register port in
+the middle of the spine.
+
+Clock gating
+~~~~~~~~~~~~
+
+Pipeline registers, FIFO entries and configuration registers are gated by
+ICG cells (``scb_clock_gate``) whose test enable is ``scan_en``. Every gate is
+open while ``scan_en`` is high, which is what ``shift`` needs.
+
+Scan
+~~~~
+
+Every flop is a scan flop (ASAP7 SDFH). The SDFH output is inverting, so a
+bit shifted through a chain of an odd number of flops comes out complemented.
+Each chain holds registers of one clock domain only. No chain ends on the
+first stage of a synchronizer, so that a value captured from the other domain
+is sampled once more before it reaches a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - registers
+     - ends
+   * - 2i, 2i+1
+     - slice i (``clk``)
+     - south pins of the slice
+   * - 16
+     - the top's ``clk`` registers
+     - south pins of the top
+   * - 17
+     - the top's ``mgmt_clk`` registers
+     - south pins of the top
+
+ASAP7 scan flops have no asynchronous reset. The reset ports are asserted
+asynchronously but reach the registers only through synchronizers, as
+synchronous resets that act through the data path. The reset synchronizers
+can therefore stay in the chains with no bypass in ``shift``.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register port crosses to ``clk`` by a four-phase level handshake. Only the
+request and acknowledge levels pass through two-flop synchronizers
+(``scb_sync``). Address and write data stay stable while the request is high,
+and read data and error stay stable while the acknowledge is high, so the
+receiving side captures them only after the synchronized level has arrived.
+Every path from a holding register to the other domain is bounded by one
+``clk`` period (1.25 ns). The capture comes at least one period of the
+receiving clock after the level changes, and that period is never below
+1.25 ns, so the data have settled by then. Each reset is also synchronized
+into the other domain.
+
+Power
+-----
+
+Both levels use VDD and VSS. The slice grid runs from M1 and M2 rails on every
+row to M5 and M6 straps, and its M6 straps are its supply pins. Over the SRAMs
+the M5 straps also connect to the SRAMs' own M4 supply pins. The top uses the
+same rails and straps in the spine, adds M7 straps over the slices and the
+spine, and carries M8 and M9 as a mesh that holds power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - horizontal
+     - rails on row edges (0.27 um)
+   * - M5
+     - vertical
+     - VDD and VSS straps, 5.4 um pitch
+   * - M6
+     - horizontal
+     - VDD and VSS straps, 5.4 um pitch, the slice's supply pins
+   * - M7
+     - vertical
+     - top straps over the slices and the spine, connected to the slices'
+       M6 pins
+   * - M8, M9
+     - horizontal, vertical
+     - top power mesh, fed at M9 points
+
+Straps are laid from the south-west corner, so the strip only removes straps
+at the north edge. M8 straps wider than 1.805 um need two cuts per
+connection, and the connections from M6 to M7 and from M8 to M9 must use a cut
+pitch that the DRC deck accepts.
+
+The top is fed only at points on M9, not over every strap. VDD points lie at
+x = 50 + 100k um and VSS points at x = 100 + 100k um, both at y = 50 and
+150 um, on M9 straps placed at those positions. That gives each net a
+bump-like pitch of 100 um, with 26 points per net, and all points lie inside
+the ``strip`` outline as well.
+
+The static IR drop limit of 3% of the supply per rail is shared out between
+the levels, because their drops add. A slice may drop 1% from its M6 pins to
+its cells, and the top 2% from the feed points to the slice pins and its own
+cells. At the typical supply of 0.7 V these are 7 mV and 14 mV. For IR
+analysis every SRAM draws 3 mW, which is 18 mW, or 26 mA, for the SRAMs of one
+slice. The SRAM power and timing come from an abstract model, so every figure
+that rests on them is an estimate.
+
+Flops and the clock tree use LVT cells. SLVT cells are used only where repair
+needs them and make up at most 32% of the cells of each level.
+
+Latency
+-------
+
+Latency is counted in ``clk`` edges from the edge at which an ACK is
+transferred at the ACK port to the edge at which the resulting retransmit
+request is loaded into the east port register, after which ``rtx_valid`` is
+high. It is measured with no other traffic and with ``rtx_ready`` high. The
+limit is 15.
+
+.. list-table:: Worst case, an ACK for slices 4 to 7
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - ACK port register at the west end
+   * - 1
+     - west broadcast register, after admission
+   * - 2
+     - mid-spine broadcast register (slices 0 to 3 load their port register
+       here)
+   * - 3
+     - port register of the slice, which addresses the SRAMs when the intake
+       FIFO is empty
+   * - 4
+     - SRAM read (t), or 5 when the operation misses the even read slot
+   * - 5 to 10
+     - slice pipeline t+1 to t+6, ending in the slice output register
+   * - 11
+     - merge input register at mid-spine
+   * - 12
+     - round-robin result register
+   * - 13
+     - east port register
+
+The worst case is 14 edges, when the read slot is missed. Slices 0 to 3 take
+one edge less. The margin against the limit is one cycle.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - rate
+   * - ACK port
+     - one ACK per cycle while the target slice has an admission credit
+   * - transmit port
+     - one event per cycle while the target slice has an admission credit
+   * - slice
+     - one operation every two cycles
+   * - retransmit and pipe ports
+     - one word per cycle each
+
+A slice reads its SRAMs on even cycles and writes them on odd cycles, so it
+starts one operation every two cycles. Because index bits [2:0] select the
+slice, consecutively allocated scoreboards spread over all eight slices, and
+eight slices at one operation every two cycles take four times the ACK port's
+rate.
+
+For slices 4 to 7 a credit comes back to admission about seven cycles after it
+is granted. The word passes the west and mid-spine broadcast registers and the
+slice's port register, is popped at the next read slot, and the slice
+registers ``credit_return``, which passes one register on its way west before
+the admission counter takes it. With ``C`` credits a slice can receive at most
+``C`` operations per loop, so four credits allow 4/7 of an operation per cycle
+and cover the slice rate of 1/2 for any loop up to eight cycles. Three credits
+would allow only 3/7. The intake FIFO has one entry per credit and the
+reserved debug entry, five in all, so it cannot overflow.
+
+Each applied ACK yields exactly one pipe update and at most one retransmit
+request, and transmit events and debug reads yield neither. Since the top
+admits at most one ACK per cycle, each output needs at most one word per cycle,
+which is what its round-robin merge delivers. A slice sends each output at most
+one word every two cycles. Its output credit loop (merge input register, pop,
+credit register and the slice's credit counter) is about five cycles, and
+``OUT_CREDITS`` = 4 covers any such loop up to eight cycles.
+
+The throughput workload uses consecutively allocated indices, holds
+``ack_valid``, ``rtx_ready`` and ``pipe_ready`` high, and must transfer an ACK
+on at least 99% of its cycles. A slice whose intake FIFO is never empty must
+start an operation on at least 49.5% of cycles.
