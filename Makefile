@@ -1,0 +1,142 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+all: place-slice
+
+include tools/tools.mk
+-include model/murphi/model.mk
+-include flow/scb_top/rules.mk
+
+.PHONY: synth-slice floorplan-slice place-slice early-slice equiv-slice \
+        check-floorplan-slice check-floorplan-bad check-placed-slice check-placed-bad ci-slice \
+        picture-slice
+
+# cells
+# Flops without a scan twin and latches are barred, and flops and clock gates
+# stay LVT. Logic may take LVT or SLVT.
+CELL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+                DFFHQN*_SL ICG*_SL
+SLOW_LIBS = $(foreach vt,L SL,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
+            $(LIB_DIR)/fakeram_256x128.lib
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# slice
+SLICE_SOURCES ?= rtl/scb_pkg.sv rtl/scb_sram_256x128.sv rtl/scb_clock_gate.sv \
+                 $(sort $(wildcard rtl/slice_*.sv)) rtl/scb_slice.sv
+SLICE_SDC = constraints/scb_slice_func.sdc
+SLICE_SYNTH = build/synth/scb_slice
+SLICE_NETLIST = $(SLICE_SYNTH)/scb_slice.v
+SLICE_BUILD = build/scb_slice
+SLICE_RESULTS = $(CURDIR)/$(SLICE_BUILD)/results/asap7/scb_slice/base
+SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/scb_slice/base
+SLICE_PLACED_DEF = $(SLICE_BUILD)/scb_slice_placed.def
+SLICE_PLACED_NETLIST = $(SLICE_BUILD)/scb_slice_placed.v
+
+ORFS_SLICE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/flow/scb_slice/config.mk WORK_HOME=$(CURDIR)/$(SLICE_BUILD) \
+             SLICE_BUILD=$(CURDIR)/$(SLICE_BUILD) NUM_CORES=4 DONT_USE_CELLS='$(CELL_DONT_USE)' \
+             $(FLOW_TOOL) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+# synthesis
+synth-slice: $(SLICE_NETLIST)
+
+$(SLICE_NETLIST): $(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl
+	$(call synthesize,scb_slice,$(SLICE_SOURCES),$(SLICE_SDC),$(SLICE_SYNTH))
+
+# outline from RANGES and the cell area
+$(SLICE_BUILD)/outline.mk: $(SLICE_NETLIST) rtl/scb_pkg.sv flow/scb_slice/outline.py flow/scb_slice/config.mk
+	mkdir -p $(SLICE_BUILD)
+	python3 flow/scb_slice/outline.py --netlist $(SLICE_NETLIST) --package rtl/scb_pkg.sv \
+	  --config flow/scb_slice/config.mk $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	  --output $@ | tee $(SLICE_BUILD)/outline.rpt
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+	mkdir -p $(SLICE_RESULTS)
+	cp $< $@
+
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
+	mkdir -p $(SLICE_RESULTS)
+	cp $< $@
+
+# floorplan and placement
+# The flow is called with its synthesis outputs marked old, so it never
+# notices a new netlist or script. Stale stages are removed here instead.
+SLICE_SCRIPTS = flow/scb_slice/config.mk $(wildcard flow/scb_slice/*.tcl) \
+                $(addprefix flow/common/,edge_pins.tcl pdn.tcl scan_stitch.tcl scan_swap.tcl \
+                  supply_pins.tcl tapcell.tcl)
+
+floorplan-slice: $(SLICE_BUILD)/floorplan.stamp
+place-slice: $(SLICE_BUILD)/place.stamp
+
+$(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/outline.mk $(SLICE_RESULTS)/1_2_yosys.v \
+                                $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_SCRIPTS)
+	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/[2-6]_*
+	$(ORFS_SLICE) floorplan
+	touch $@
+
+$(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/floorplan.stamp
+	rm -f $(SLICE_RESULTS)/[3-6]_*
+	$(ORFS_SLICE) place
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_views.tcl RUN_LOG_NAME_STEM=3_views \
+	  VIEW_DEF=$(CURDIR)/$(SLICE_PLACED_DEF) VIEW_NETLIST=$(CURDIR)/$(SLICE_PLACED_NETLIST) > /dev/null
+	cat $(SLICE_REPORTS)/3_placed_slack.rpt
+	touch $@
+
+# checks
+check-placed-slice: $(SLICE_BUILD)/place.stamp
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=3_check \
+	  > /dev/null || (cat $(SLICE_REPORTS)/3_check.rpt; exit 1)
+	cat $(SLICE_REPORTS)/3_check.rpt
+
+# A constraint that matches no port must fail the placed-design check.
+check-placed-bad: $(SLICE_BUILD)/place.stamp
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=3_check_bad \
+	  SLICE_MODE_SDCS=$(CURDIR)/tests/cases/unmatched_port.sdc > /dev/null 2>&1; test $$? -ne 0
+	grep -q "FAIL SDC query matches nothing: get_ports ack_window" $(SLICE_REPORTS)/3_check.rpt
+	@echo "the placed-design check fails the constraint that matches nothing"
+
+check-floorplan-slice: $(SLICE_BUILD)/place.stamp
+	python3 flow/check_floorplan.py --def $(SLICE_PLACED_DEF) \
+	  --config flow/scb_slice/config.mk --config $(SLICE_BUILD)/outline.mk \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+# The bad floorplan must fail the check on each of its planted faults.
+check-floorplan-bad:
+	mkdir -p $(SLICE_BUILD)
+	python3 flow/check_floorplan.py --def tests/cases/bad_floorplan.def \
+	  --config tests/cases/bad_floorplan.mk $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	  > $(SLICE_BUILD)/bad_floorplan.out; test $$? -eq 1
+	grep -q "FAIL SRAM u_ram1 is in MX" $(SLICE_BUILD)/bad_floorplan.out
+	grep -q "FAIL u_buffer lies in the 2.0 um keep-out" $(SLICE_BUILD)/bad_floorplan.out
+	grep -q "FAIL pin scan_out\[0\] is not on the south edge" $(SLICE_BUILD)/bad_floorplan.out
+	grep -q "FAIL pin scan_in\[0\] is on M4, not M5" $(SLICE_BUILD)/bad_floorplan.out
+	grep -q "FAIL MAX_ROUTING_LAYER is M7" $(SLICE_BUILD)/bad_floorplan.out
+	grep -q "FAIL u_flop2 (DFFHQNx1_ASAP7_75t_L) is no scan flop" $(SLICE_BUILD)/bad_floorplan.out
+	grep -q "FAIL chain 0 from scan_in\[0\] does not end at scan_out\[0\]" $(SLICE_BUILD)/bad_floorplan.out
+	grep -q "FAIL utilization" $(SLICE_BUILD)/bad_floorplan.out
+	grep -q "FAIL supply pin VDD is on M7" $(SLICE_BUILD)/bad_floorplan.out
+	@echo "the check fails the bad floorplan on each planted fault"
+
+early-slice: $(SLICE_BUILD)/place.stamp
+	signoff run signoff/scb_slice.toml --early $(SLICE_PLACED_DEF)
+
+# The last netlist of the flow by default; EQ_NETLIST=$(SLICE_NETLIST) proves the synthesized one.
+EQ_NETLIST ?= $(SLICE_PLACED_NETLIST)
+
+equiv-slice: $(if $(filter $(SLICE_PLACED_NETLIST),$(EQ_NETLIST)),$(SLICE_BUILD)/place.stamp,$(EQ_NETLIST))
+	$(call prove_equal,scb_slice,$(SLICE_SOURCES),$(EQ_NETLIST),$(SLICE_SYNTH),$(SLICE_BUILD)/equivalence)
+
+ci-slice: place-slice check-placed-bad check-placed-slice check-floorplan-slice check-floorplan-bad \
+          equiv-slice early-slice
+
+picture-slice: $(SLICE_BUILD)/place.stamp
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_PLACED_DEF) PICTURE_PNG=$(CURDIR)/runs/scb_slice_place.png \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	  openroad -exit -no_splash flow/common/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1

@@ -1,0 +1,173 @@
+Khardung-SCB integration notes
+==============================
+
+The slice (``scb_slice``) is hardened once and placed eight times in the top.
+These notes give what the top sees of it: the outline, the pins, the supply
+and scan connections, and the port budgets that its constraints assume. The
+figures are those of ``RANGES`` = 6 and follow from the synthesized netlist
+by ``flow/scb_slice/outline.py``, so they move with the RTL.
+
+Slice outline
+-------------
+
+The die and the core are the same rectangle. Its width is the SRAM row of the
+specification (five SRAMs of 16.72 um and three channels of 22 um, 149.60 um),
+rounded up to a multiple of 0.432 um. Its height is the largest whole number
+of rows at which the estimated utilization after the clock tree and hold
+repair is still at least 52%.
+
+.. list-table:: Outline at ``RANGES`` = 6
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells as synthesized
+     - 38,248 cells, 5,408.9 um2
+   * - scan flops (SDFH in place of DFFHQN, exact)
+     - 504.6 um2
+   * - repair, clock tree and hold buffers (10% of the synthesized area)
+     - 540.9 um2
+   * - taps and end cells (estimate)
+     - 130.5 um2
+   * - SRAMs (5 x 1,404.5 um2)
+     - 7,022.4 um2
+   * - core, width x height
+     - 149.904 x 174.420 um (646 rows)
+   * - core area
+     - 26,146.3 um2
+   * - utilization after the tree, estimated
+     - 52.0%
+   * - SRAM origin y, and height of the band under the SRAMs
+     - 90.384 um
+
+The growth allowance is taken apart because scan is large here. Every
+register becomes an SDFH, which is 0.27 um wider than its DFFHQN, and
+registers are 18% of the cells, so scan alone adds 9.3% to the synthesized
+area. Placement added a further 6.4% in repair buffers, so the 10% allowance
+leaves about 200 um2 for the clock tree and the hold buffers. The hold buffers at the SRAM inputs can take more than that, in
+which case the final utilization ends slightly above 52%, which the
+specification allows.
+
+The SRAM row runs from the west edge of the core. The control pair stands at
+the west end, because it takes the west one of the two middle positions, then
+the range pair, then the single range SRAM with its channel along the east
+edge. The extra 0.304 um of the width widens that channel.
+
+.. list-table:: SRAM placement, west to east
+   :header-rows: 1
+
+   * - SRAM
+     - orientation
+     - x of the lower-left corner (um)
+   * - ``u_ctrl_ram0``
+     - MY
+     - 0.000
+   * - ``u_ctrl_ram1``
+     - R0
+     - 38.720
+   * - ``range_ram`` 0
+     - MY
+     - 55.440
+   * - ``range_ram`` 1
+     - R0
+     - 94.160
+   * - ``range_ram`` 2
+     - MY
+     - 110.880
+
+Every SRAM has a 2 um keep-out, in which the rows are cut. The rows in each
+channel are 18 um wide and hold taps.
+
+Slice pins
+----------
+
+All 534 signal pins are on M5 at the south edge, on M5 tracks at least
+0.096 um apart. Tracks under the M5 supply straps, with 0.06 um on each side,
+are skipped, so the pins take 58.6 um of the edge instead of 51 um. ``clk`` is
+on the free track nearest the middle of the edge, at x = 74.940 um.
+
+.. list-table:: Pin groups, west to east
+   :header-rows: 1
+
+   * - ports
+     - from x (um)
+     - to x (um)
+   * - ``ack_*``, then ``tx_*``
+     - 34.476
+     - 74.844
+   * - ``clk``
+     - 74.940
+     - 74.940
+   * - ``rst_n``, ``cfg_rule3_en``, ``scan_en``, ``scan_in``, debug inputs and
+       outputs, ``credit_return``, ``credit_ready``
+     - 75.036
+     - 81.132
+   * - ``rtx_*``, ``credit_rtx``, ``pipe_*``, ``credit_pipe``, ``scan_out``
+     - 81.660
+     - 93.036
+
+Buses run from bit 0 in the west. The positions hold relative to the
+south-west corner in both revisions, because the strip moves only the north
+edge and the straps are laid from the south-west corner.
+
+Slice supply
+------------
+
+VDD and VSS are pins on the M6 straps only (0.288 um wide, 5.4 um pitch, the
+first at y = 0.6 um). The grid also gives pin shapes to the rail ends on M1 and
+M2 at the die edge, which the flow removes, so the top must join the slice on
+M6 from M7. The slice grid has no M7.
+
+Slice scan
+----------
+
+Every register is an SDFH. Two chains run from ``scan_in[0]`` to
+``scan_out[0]`` and from ``scan_in[1]`` to ``scan_out[1]``. They are stitched
+after the first global placement. The flops are split into a west and an east
+half, and each half is walked in eight columns, north and south in turn. At
+``RANGES`` = 6 each chain holds 3,461 flops. The SDFH output is inverting, so
+the data come out of a chain complemented when its length is odd.
+``scan_en`` reaches the SE pin of every flop and the test enable of every
+clock gate.
+
+Slice port budgets
+------------------
+
+Every slice input comes from a top register one spine hop away, and every
+slice output goes to a top register, so each slice port shares one period
+with a spine wire. The longest hop is about 600 um. Slices 0 to 3 take the
+broadcast from the west broadcast register, and slice 3 has its ACK pins up to
+about 600 um from it at a slice pitch of about 162 um (149.9 um and a 12 um
+channel). Slices 4 to 7 take it from the mid-spine register, at about the
+same distance for slice 7. The outputs of slice 0 and slice 7 run a similar
+distance to the merges in the middle of the spine.
+
+The design review puts 800 um of buffered M4 wire at 608 ps with the flow's
+wire values, which is 0.76 ps/um. For 600 um that is 456 ps, and with the
+clock-to-output of the top's register (about 60 ps at SS) and the 5% derate,
+about 540 ps lie outside the slice. Half of the period, 625 ps, is given to the
+outside, which leaves the top about 85 ps for its own placement. The slice
+keeps the other 625 ps, less the 35 ps of uncertainty, for its port buffer,
+the wire to its port register and the setup time.
+
+.. list-table:: Slice port budgets, against the mean clock arrival at the slice registers
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay (max, min)
+     - output delay (max, min)
+   * - all but ``clk`` and ``scan_en``
+     - ``func``
+     - 625 ps, 0
+     - 625 ps, 0
+   * - all but ``clk`` and ``scan_en``
+     - ``shift``
+     - 5,000 ps, 0
+     - 5,000 ps, 0
+
+The minimum delays are 0 because the nearest top register can stand right at
+the pin. In ``shift`` a quarter of the 20 ns period is left outside, as at the
+top. ``scan_en`` has no delay, since it is constant in each mode. Every input
+is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries 4 fF, as the
+top's limits give for its own ports.

@@ -1,0 +1,83 @@
+.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top check-floorplan-top-bad
+
+TOP_SOURCES = rtl/scb_pkg.sv rtl/scb_top_pkg.sv rtl/scb_sync.sv rtl/scb_clock_gate.sv \
+              rtl/top_reset.sv rtl/top_ack_in.sv rtl/top_tx_in.sv rtl/top_admit.sv \
+              rtl/top_merge.sv rtl/top_regs.sv rtl/scb_slice.sv rtl/scb_top.sv
+TOP_SDC = constraints/scb_top_func.sdc
+TOP_SYNTH = build/scb_top/synth
+TOP_NETLIST = $(TOP_SYNTH)/scb_top.v
+TOP_BUILD = build/scb_top
+TOP_RESULTS = $(CURDIR)/$(TOP_BUILD)/results/asap7/scb_top/base
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/scb_top/base
+TOP_PLACED_DEF = $(TOP_BUILD)/scb_top_placed.def
+
+# slice views, from the slice's own flow
+SCB_SLICE_LEF ?= build/scb_slice/views/scb_slice.lef
+SCB_SLICE_LIB_SLOW ?= build/scb_slice/views/scb_slice_slow.lib
+SCB_SLICE_LIB_FAST ?= build/scb_slice/views/scb_slice_fast.lib
+
+ORFS_TOP = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/scb_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+           NUM_CORES=4 DONT_USE_CELLS='$(CELL_DONT_USE)' \
+           SCB_SLICE_LEF=$(abspath $(SCB_SLICE_LEF)) SCB_SLICE_LIB_SLOW=$(abspath $(SCB_SLICE_LIB_SLOW)) \
+           SCB_SLICE_LIB_FAST=$(abspath $(SCB_SLICE_LIB_FAST)) \
+           $(FLOW_TOOL) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# synthesis
+# The slice is hardened on its own, so it is a black box here.
+synth-top: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl
+	$(call synthesize,scb_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP_SYNTH),scb_slice)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(TOP_RESULTS)
+	cp $< $@
+
+# floorplan and placement
+TOP_SCRIPTS = flow/scb_top/config.mk $(wildcard flow/scb_top/*.tcl) flow/common/scan_swap.tcl \
+              $(SCB_SLICE_LEF) $(SCB_SLICE_LIB_SLOW) $(SCB_SLICE_LIB_FAST)
+
+floorplan-top: $(TOP_BUILD)/floorplan.stamp
+place-top: $(TOP_BUILD)/place.stamp
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_SCRIPTS)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
+	$(ORFS_TOP) floorplan
+	touch $@
+
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.stamp
+	rm -f $(TOP_RESULTS)/[3-6]_*
+	$(ORFS_TOP) place
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scb_top/placed_report.tcl RUN_LOG_NAME_STEM=3_top_report \
+	  PLACED_DEF=$(CURDIR)/$(TOP_PLACED_DEF) PLACED_REPORT=$(CURDIR)/$(TOP_REPORTS)/3_top_placed.rpt > /dev/null
+	TOP_LEFS=$(abspath $(SCB_SLICE_LEF)) PLACED_DEF=$(CURDIR)/$(TOP_PLACED_DEF) PICTURE=$(CURDIR)/runs/scb_top_place.png \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scb_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	grep -E "GRT-(9010|9011|0018)|^M[2-7] |^Total " $(TOP_BUILD)/logs/asap7/scb_top/base/3_top_report.log \
+	  >> $(TOP_REPORTS)/3_top_placed.rpt
+	head -30 $(TOP_REPORTS)/3_top_placed.rpt
+	touch $@
+
+# checks
+early-top:
+	signoff run signoff/scb_top.toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
+
+check-floorplan-top:
+	python3 flow/scb_top/check_floorplan.py --config flow/scb_top/config.mk \
+	  --def $(TOP_PLACED_DEF) --slice-lef $(SCB_SLICE_LEF)
+
+# The bad top floorplan must fail the check on each of its planted faults.
+check-floorplan-top-bad:
+	mkdir -p $(TOP_BUILD)
+	python3 flow/scb_top/check_floorplan.py --config flow/scb_top/config.mk \
+	  --def tests/cases/bad_top_floorplan.def --slice-lef tests/cases/bad_top_slice.lef \
+	  > $(TOP_BUILD)/bad_floorplan.out; test $$? -eq 1
+	grep -q "FAIL u_slice7 crosses the east or west edge" $(TOP_BUILD)/bad_floorplan.out
+	grep -q "FAIL channel between u_slice6 and u_slice7 is 24.400 um" $(TOP_BUILD)/bad_floorplan.out
+	grep -q "FAIL 1 rows reach into the keep-out under the slices" $(TOP_BUILD)/bad_floorplan.out
+	grep -q "FAIL pin ack_cum\[0\] is on the north edge" $(TOP_BUILD)/bad_floorplan.out
+	@echo "the check fails the bad top floorplan on each planted fault"

@@ -1,0 +1,8 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),commit
+002,scb_slice,synthesis,-33.3,-648.1,,,,12288.6,e9a2add
+003,scb_slice,placement,66.8,0.0,-0.5,,,13417.6,e9a2add
+001,scb_top,floorplan,,,,,,2471.0,e9a2add
+004,scb_top,placement,94.2,0.0,,16,,3536,e9a2add
+005,scb_top,placement,-167.8,-44611.3,,3613,,,e9a2add
+006,scb_top,placement,118.8,0.0,,13,,3634,e9a2add
+007,scb_top,placement,38.8,0.0,,551,,3952,e9a2add

@@ -1,0 +1,66 @@
+include = "signoff/scb_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/scb_top/synth/scb_top.v"
+def = "build/scb_top/results/asap7/scb_top/base/6_final.def"
+gds = "build/scb_top/results/asap7/scb_top/base/6_final.gds"
+
+[[macro]]
+name = "scb_slice"
+lef = "build/scb_slice/views/scb_slice.lef"
+gds = "build/scb_slice/views/scb_slice.gds"
+lib = { slow = "build/scb_slice/views/scb_slice_slow.lib", typical = "build/scb_slice/views/scb_slice_typical.lib", fast = "build/scb_slice/views/scb_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scb_top_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "mgmt_rst_n"]
+reason = "both resets are asserted asynchronously at the pins and reach the logic only through scb_sync chains in top_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_mgmt_sync.sync"]
+reason = "the synchronized management reset is brought into the clk domain so that the core side drops a pending access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_ready"]
+reason = "core ready, low from a core reset until every slice has swept its SRAMs, read by the register port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_request"]
+reason = "request level of the four-phase register handshake, from mgmt_clk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack"]
+reason = "acknowledge level of the four-phase register handshake, from clk to mgmt_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_write", "u_regs.hold_addr", "u_regs.hold_wdata"]
+reason = "access held stable while the request is high, captured in clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata", "u_regs.core_error"]
+reason = "answer held stable while the acknowledge is high, captured in mgmt_clk only once the synchronized acknowledge is seen"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the top's scan chains 16 and 17 are stitched after the first placement, and scan_out 16 and 17 are tied low in the RTL until then"
