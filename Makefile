@@ -10,7 +10,7 @@ include tools/tools.mk
 
 .PHONY: synth-slice floorplan-slice place-slice early-slice equiv-slice \
         check-floorplan-slice check-floorplan-bad check-placed-slice check-placed-bad ci-slice \
-        picture-slice
+        picture-slice cts-slice route-slice final-slice views-slice signoff-slice
 
 # cells
 # Flops without a scan twin and latches are barred, and flops and clock gates
@@ -68,7 +68,8 @@ $(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
 # floorplan and placement
 # The flow is called with its synthesis outputs marked old, so it never
 # notices a new netlist or script. Stale stages are removed here instead.
-SLICE_SCRIPTS = flow/scb_slice/config.mk $(wildcard flow/scb_slice/*.tcl) \
+SLICE_SCRIPTS = flow/scb_slice/config.mk \
+                $(addprefix flow/scb_slice/,macros.tcl pins.tcl layer_rc.tcl) \
                 $(addprefix flow/common/,edge_pins.tcl pdn.tcl scan_stitch.tcl scan_swap.tcl \
                   supply_pins.tcl tapcell.tcl)
 
@@ -88,6 +89,51 @@ $(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/floorplan.stamp
 	  VIEW_DEF=$(CURDIR)/$(SLICE_PLACED_DEF) VIEW_NETLIST=$(CURDIR)/$(SLICE_PLACED_NETLIST) > /dev/null
 	cat $(SLICE_REPORTS)/3_placed_slack.rpt
 	touch $@
+
+# clock tree, routing and the final layout
+# Each stage removes the results of the stages after it, since the flow
+# would otherwise take them as current.
+cts-slice: $(SLICE_BUILD)/cts.stamp
+route-slice: $(SLICE_BUILD)/route.stamp
+final-slice: $(SLICE_BUILD)/final.stamp
+
+$(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/place.stamp flow/scb_slice/cts_pre.tcl flow/scb_slice/cts_post.tcl \
+                          flow/common/stage_slack.tcl
+	rm -f $(SLICE_RESULTS)/[4-6]_*
+	$(ORFS_SLICE) cts
+	head -4 $(SLICE_REPORTS)/4_repaired_slack.rpt
+	touch $@
+
+$(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/cts.stamp flow/scb_slice/route_report.tcl
+	rm -f $(SLICE_RESULTS)/[5-6]_*
+	$(ORFS_SLICE) grt
+	head -4 $(SLICE_REPORTS)/5_global_route_slack.rpt
+	$(ORFS_SLICE) route
+	touch $@
+
+$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/route.stamp
+	rm -f $(SLICE_RESULTS)/6_*
+	$(ORFS_SLICE) finish
+	touch $@
+
+# hand-off views
+# Each corner's Liberty is written in a session that loads that corner alone.
+SLICE_VIEWS = $(SLICE_BUILD)/views
+SLICE_VIEW_RUN = $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scb_slice/views.tcl \
+                 VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS)
+
+views-slice: $(SLICE_VIEWS)/views.stamp
+
+$(SLICE_VIEWS)/views.stamp: $(SLICE_BUILD)/final.stamp flow/scb_slice/views.tcl
+	rm -rf $(SLICE_VIEWS) && mkdir -p $(SLICE_VIEWS)
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEW_LEF=1 > /dev/null
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_typical CORNERS=typical > /dev/null
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast > /dev/null
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/scb_slice.gds
+	touch $@
+
+signoff-slice: $(SLICE_VIEWS)/views.stamp
+	signoff run signoff/scb_slice.toml
 
 # checks
 check-placed-slice: $(SLICE_BUILD)/place.stamp
@@ -140,3 +186,14 @@ picture-slice: $(SLICE_BUILD)/place.stamp
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_PLACED_DEF) PICTURE_PNG=$(CURDIR)/runs/scb_slice_place.png \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	  openroad -exit -no_splash flow/common/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+
+# reference model self-test
+MODEL_TEST = build/model_test
+
+.PHONY: model-test
+model-test:
+	mkdir -p $(MODEL_TEST)
+	verilator --binary --timing -Wno-fatal --Mdir $(MODEL_TEST) --top-module scb_ref_test -o model_test \
+	  rtl/scb_pkg.sv model/scb_ref_pkg.sv tests/scb_ref_test.sv > $(MODEL_TEST)/build.log 2>&1
+	$(MODEL_TEST)/model_test > $(MODEL_TEST)/run.log 2>&1; tail -3 $(MODEL_TEST)/run.log
+	grep -q "MODEL TEST PASS" $(MODEL_TEST)/run.log

@@ -24,8 +24,8 @@ Parameters
      - value
      - meaning
    * - ``RANGES``
-     - 8 (even, 6 to 12)
-     - SACKed ranges held per scoreboard
+     - 6 (even, 6 to 12)
+     - SACKed ranges held per scoreboard, set from the first synthesis
    * - ``SCOREBOARDS``
      - 2048
      - 256 in each of the eight slices
@@ -256,13 +256,25 @@ of a candidate that it has already sent.
 Each retransmit request and pipe update carries the scoreboard's ``tag``. The
 scheduler gives a new tag at each open and discards words whose tag is not
 the current one for their index, because words of a closed connection can
-still be in the block when its index is opened again.
+still be in the block when its index is opened again. With four bits the
+scheduler must not give an index a tag again while a word carrying that tag
+can still leave the block. A word can wait at a port for as long as
+``rtx_ready`` or ``pipe_ready`` is low, so the scheduler holds back the
+sixteenth reopening of one index until every word of the oldest connection
+has been taken.
 
 Debug read
 ~~~~~~~~~~
 
 A debug read returns one 32-bit lane of one SRAM word of one scoreboard, as
-stored after every operation admitted before it. It changes nothing.
+stored after every operation admitted before it. It changes nothing. A debug
+read is admitted when the top's admission sends it to the slice, so it
+follows every entry already granted and precedes entries still waiting in a
+skid buffer. It passes down the pipeline with the bypass and is answered at
+the output stage, where both loops have settled, because the SRAM word is
+stale while an earlier operation on the same scoreboard is in flight. A debug
+read queued behind an ACK that waits for output credits is answered only when
+``rtx_ready`` and ``pipe_ready`` let the ACK go.
 
 Reset sweep
 ~~~~~~~~~~~
@@ -308,6 +320,73 @@ each operation's address with the three operations ahead of it that have not
 been written, and each loop takes the newest matching result in place of the
 SRAM data.
 
+The three matches are taken at different stages, because each earlier
+operation is in a different place when the new one needs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation ahead
+     - merge state taken from
+     - ``high_req`` and ``pipe`` taken from
+   * - one (read at t-2)
+     - stage B's result, into the read register at t+1
+     - its next-segment register, into the loss stage at t+4
+   * - two (read at t-4)
+     - its stage B register, into the read register at t+1
+     - its next-segment register, into stage A at t+2
+   * - three (read at t-6)
+     - its next-segment register, held until its write at t+1, into the read
+       register
+     - the same register, into the read register
+
+An ACK takes one credit of each output before it leaves the intake FIFO,
+since its request is known only at t+5. Transmit events and debug reads take
+no output credit.
+
+Model checking
+--------------
+
+Two Murphi models, run by ``make model``, check the ordering rules and the
+pipeline before and beside the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - checks
+     - leaves out
+   * - messages per scoreboard
+     - 2 slices, 2 indices, 2 credits, 2 tags, at most 5 messages in flight
+     - ownership, the state each message sees, acceptance order per slice,
+       skid and FIFO overflow, credits, tag reuse, deadlock after back-pressure
+     - timing, data values, output FIFO depth above 1, the resets and
+       counters
+   * - slice pipeline
+     - 2 scoreboards, any mix of updates, debug reads and idle slots
+     - every operation starts from its predecessor's state and ``high_req``,
+       no lost write, read and write slots, debug answers not stale
+     - the merge, loss and next-segment functions, intake stalls, more than
+       2 scoreboards
+
+The message model explores 12.9 million states in 92 s and the pipeline
+model 0.6 million in 8 s, on four threads. Each was seen to fail on a broken
+variant: a bypass two operations deep, a debug read that returns a credit, an
+operation two ahead taken without its ``high_req``, and a close that returns
+no credit.
+
+The models settled these rules, which the sections above state:
+
+* Transmit event first applies to a true tie only. A fixed priority of the
+  transmit port lets an open accepted after an ACK pass it, which is the
+  failing case of review finding R2 without any credit shortage.
+* The three bypass matches are taken at different stages (above).
+* A debug read goes through the pipeline and is answered at the output stage.
+* A tag is not given to an index again while a word carrying it can leave
+  the block.
+* A debug pop returns no admission credit.
+
 Floorplan
 ---------
 
@@ -339,30 +418,27 @@ SRAM has a 2 um placement keep-out, which leaves 18 um rows in the channel.
 Rows narrower than 14 um beside a macro receive no taps, so the back edges
 abut rather than leave a narrow gap.
 
-.. list-table:: SRAM placement at ``RANGES`` = 8, west to east
+.. list-table:: SRAM placement at ``RANGES`` = 6, west to east
    :header-rows: 1
 
    * - SRAM
      - orientation
      - x of the lower-left corner (um)
-   * - ``range_ram0``
-     - MY
-     - 0.00
-   * - ``range_ram1``
-     - R0
-     - 38.72
    * - ``ctrl_ram0``
      - MY
-     - 55.44
+     - 0.000
    * - ``ctrl_ram1``
      - R0
-     - 94.16
+     - 38.720
+   * - ``range_ram0``
+     - MY
+     - 55.440
+   * - ``range_ram1``
+     - R0
+     - 94.160
    * - ``range_ram2``
      - MY
-     - 110.88
-   * - ``range_ram3``
-     - R0
-     - 149.60
+     - 110.880
 
 The control pair takes the middle position (the west one of the two middle
 positions when the pair count is even), and range pairs are added on either
@@ -370,91 +446,90 @@ side. With an odd SRAM count the last range SRAM is placed MY at the east end
 with a 22 um channel of its own along the east edge, which keeps its rows wide
 enough for taps. The SRAM origins lie on multiples of 0.048 um in y, as high
 as the core allows, so that every SRAM pin lies on an M4 track. With the
-outlines below this puts them at y = 68.784 um in ``base`` and 57.984 um in
-``strip``.
+outlines below this puts them at y = 90.384 um in ``base``.
 
 The slice width is the SRAM row, 16.72 um per SRAM and 22 um per channel,
 rounded up to a multiple of 0.432 um. That step is a whole number of
 placement sites (0.054 um) and of M5 tracks, so every slice pin falls on a
 track of the top.
 
-.. list-table:: Slice width and top length against ``RANGES``
+.. list-table:: Slice width against ``RANGES``
    :header-rows: 1
 
    * - ``RANGES``
      - SRAMs
      - SRAM area (um2)
      - slice width (um)
-     - top length (um)
    * - 6
      - 5
      - 7,022
      - 149.904
-     - 1,214.35
    * - 8
      - 6
      - 8,427
      - 166.320
-     - 1,345.68
    * - 10
      - 7
      - 9,831
      - 205.200
-     - 1,656.72
    * - 12
      - 8
      - 11,236
      - 222.048
-     - 1,791.50
 
 The slice height is the largest whole number of rows (0.27 um) at which
 utilization is still at least the target of its revision, 52% in ``base`` and
 56% in ``strip``. Utilization counts standard cells, taps and macros over the
-core area. The figures below are the first estimate at ``RANGES`` = 8 (about
-27,000 cells) and will be replaced by the first synthesis, which also fixes
-``RANGES``.
+core area. The first synthesis at ``RANGES`` = 8 gave 46,000 cells, and at
+``RANGES`` = 6 38,253 cells, the value nearest the planned 27,000 within the
+accepted range, so ``RANGES`` is 6 and the planned slice size is corrected to
+about 38,000 cells (runs 002 and 003 of the run table). The cell area below
+is that of the synthesized netlist with the exact scan area and an allowance
+of 10% for repair, the clock tree and hold buffers.
 
-.. list-table:: Slice outline from the first estimate
+.. list-table:: Slice outline at ``RANGES`` = 6
    :header-rows: 1
 
    * - item
      - ``base``
-     - ``strip``
-   * - standard cells with scan and buffers
-     - 4,700 um2
-     - 4,700 um2
+     - ``strip`` (proposed)
+   * - standard cells as synthesized
+     - 5,408.9 um2
+     - 5,408.9 um2
+   * - scan flops and the 10% allowance
+     - 1,045.5 um2
+     - 1,045.5 um2
    * - taps and end cells
-     - 110 um2
-     - 110 um2
-   * - SRAMs (6 x 1,404.5 um2)
-     - 8,427 um2
-     - 8,427 um2
-   * - core area at the target
-     - 25,456 um2
-     - 23,637 um2
+     - 130.5 um2
+     - 130.5 um2
+   * - SRAMs (5 x 1,404.5 um2)
+     - 7,022.4 um2
+     - 7,022.4 um2
    * - core outline, width x height
-     - 166.32 x 152.82 um
-     - 166.32 x 142.02 um
+     - 149.904 x 174.420 um
+     - 149.904 x 162.000 um
    * - rows
-     - 566
-     - 526
+     - 646
+     - 600
    * - core area
-     - 25,417 um2
-     - 23,621 um2
+     - 26,146 um2
+     - 24,284 um2
    * - utilization
-     - 52.1%
+     - 52.0%
      - 56.0%
    * - band under the SRAMs
-     - 68.8 um
-     - 58.0 um
+     - 90.4 um
+     - 78.0 um
 
-The strip lowers the north edge of the slice by 40 rows (10.80 um), and the
+The strip lowers the north edge of the slice by 46 rows (12.42 um), and the
 SRAM row moves down with it. Pins keep their position relative to the
-south-west corner of the slice.
+south-west corner of the slice. Both outlines are fixed from the frozen
+netlist at RTL freeze.
 
 The 534 slice pins are on M5 along the south edge, at least two tracks
-(0.096 um) apart, which takes about 51 um of the edge. They are grouped by
-interface, with ``clk`` in the middle of the edge.
+(0.096 um) apart. Tracks under the M5 straps are skipped, so the pins take
+58.6 um of the edge. They are grouped by interface, with ``clk`` near the
+middle of the edge.
 
 Top
 ~~~
@@ -473,11 +548,9 @@ Slices 0 to 3 take the ACK and transmit words from the wires that feed the
 mid-spine register, and slices 4 to 7 take them from that register, so the
 broadcast passes each point of the spine once.
 
-Channels between slices are 2.16 um wide. They carry no logic. At that width
-no placement row fits between the 2 um keep-outs of two slices, so no untapped
-row is made, and the channels stay well inside the limit of 12 um. The slice
-pitch is 168.48 um, and slice ``i`` has its origin at x = 168.48 i um,
-y = 56.16 um.
+Channels between slices are 1.296 um wide. They carry no logic and no row,
+and stay well inside the limit of 12 um. The slice pitch is 151.2 um, and
+slice ``i`` has its origin at x = 1.728 + 151.2 i um, y = 55.62 um.
 
 Above the slices the top owns only M7, which is vertical, so every east-west
 wire of the top runs in the spine on M2, M4 and M6, with M2 left to local
@@ -498,6 +571,9 @@ of the interface description, with the tags included, and does not depend on
    * - transmit word, once
      - 60 shared bits and the valid bits of slices 4 to 7
      - 64
+   * - debug read, once
+     - 13 shared bits and the valid bits of slices 4 to 7
+     - 17
    * - outputs of slices 0 to 3
      - 4 x (62 retransmit + 45 pipe)
      - 428
@@ -507,75 +583,44 @@ of the interface description, with the tags included, and does not depend on
    * - admission credit and sweep done of slices 4 to 7
      - 4 x 2
      - 8
-   * - debug answers and counter increments of slices 0 to 3
-     - 4 x (33 + 6)
-     - 156
-   * - debug read to slices 0 to 3
-     - 13 shared bits and 4 valid bits
-     - 17
-   * - register wires
-     - 2 intake enables, rule 3 enable, 2 accepted counts, core ready
-     - 6
-   * - clock, reset and scan
-     - ``clk``, core reset, ``scan_en``, chain 16 out and back
-     - 5
+   * - debug answers of slices 0 to 3
+     - 4 x 33
+     - 132
+   * - counter increments of slices 0 to 3
+     - 4 x 6
+     - 24
+   * - configuration, debug command, counts, reset, ``scan_en``
+     -
+     - 24
    * - total
      -
-     - 996
+     - 1,009
 
 M4 (0.048 um pitch) and M6 (0.064 um pitch) give 36.5 horizontal tracks per
-um. At half that capacity, 996 wires need 54.6 um. The spine height is
-rounded up to 56.16 um, a multiple of 4.32 um, so that the slice origins fall
-on rows and on the M4 and M6 track grids. That height gives 1,023 tracks at
-half capacity. The global route of the top must show no overflow in the
-spine.
+um. At half that capacity, 1,009 wires need 55.35 um, so the spine is 206 rows
+(55.62 um). The placed top measures 818 to 992 nets across the busiest slice
+edge. The global route of the top must show no overflow in the spine. At 206
+rows it still overflows by one track on 551 gcell edges once the scan chains
+are stitched (run 007), and 226 rows (61.02 um) bring that down to 81 edges,
+so the spine height stays open until the top's clock tree and routing.
 
-.. list-table:: Top outline
+.. list-table:: Top outline at ``RANGES`` = 6, as placed
    :header-rows: 1
 
    * - item
      - ``base``
-     - ``strip``
-   * - length
-     - 1,345.68 um
-     - 1,345.68 um
-   * - height
-     - 208.98 um
-     - 198.18 um
+   * - die, width x height
+     - 1,211.76 x 230.04 um
+   * - slice pitch
+     - 151.2 um (a multiple of the 10.8 um M7 strap pitch)
+   * - channels between slices
+     - 1.296 um
    * - spine height
-     - 56.16 um
-     - 56.16 um
-   * - area
-     - 281,220 um2
-     - 266,687 um2
+     - 55.62 um (206 rows)
 
-The length is eight slices and seven channels. The height is the spine and a
-slice, so the strip lowers the north edge of the top by the same 10.80 um.
-
-.. list-table:: Top pins
-   :header-rows: 1
-
-   * - edge
-     - ports
-     - pins
-     - layer
-   * - west
-     - ``ack_*``, ``tx_*``
-     - 370
-     - M4
-   * - east
-     - ``rtx_*``, ``pipe_*``
-     - 115
-     - M4
-   * - south
-     - ``reg_*``, ``clk``, ``mgmt_clk``, ``rst_n``, ``mgmt_rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - 121
-     - M5
-   * - north
-     - none
-     - 0
-     -
+The length is eight slices at the strap pitch and two margins of 1.728 um.
+The height is the spine and a slice, so the strip lowers the north edge of the
+top by the slice's 12.42 um.
 
 West and east pins lie within the spine's height, at least two M4 tracks
 apart (the west pins take about 36 um), so the strip moves none of them.

@@ -63,7 +63,7 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.stamp
 	touch $@
 
 # checks
-early-top:
+early-top: $(if $(wildcard $(TOP_PLACED_DEF)),,$(TOP_NETLIST))
 	signoff run signoff/scb_top.toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
 
 check-floorplan-top:
