@@ -34,7 +34,7 @@
     "files": ["model/scb_ref_pkg.sv", "tb/scb_tb_pkg.sv", "tb/scb_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 11,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

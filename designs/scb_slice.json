@@ -35,7 +35,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 11,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
