@@ -1,0 +1,199 @@
+include tools/checks.mk
+
+.PHONY: checks checks-bad check-scan-slice check-scan-top check-scan-bad check-reset check-reset-bad \
+        check-utilization-slice check-utilization-bad check-channel-top check-channel-bad \
+        check-slvt-slice check-slvt-top check-slvt-bad check-clock-slice check-clock-top check-clock-bad \
+        check-flat check-flat-bad
+
+CHECKS = build/checks
+CHECK_PYTHON = python3 -B
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECK_TECH_LEF = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
+CHECK_CELL_LEFS = $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(CHECK_PLATFORM)/lef/fakeram_256x128.lef
+CHECK_RC = $(CHECK_PLATFORM)/setRC.tcl
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# libraries by corner
+CHECK_LIBS_slow = $(foreach vt,LVT SLVT,$(addprefix $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+                    AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+                    SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+                  $(CHECK_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+CHECK_LIBS_fast = $(subst _SS_,_FF_,$(CHECK_LIBS_slow))
+
+# design under check
+# CHECK_SLICE_STAGE and CHECK_TOP_STAGE pick placed or final, and each file
+# can also be given on the command line.
+CHECK_SLICE_STAGE ?= placed
+CHECK_TOP_STAGE ?= placed
+CHECK_SLICE_FINAL = build/scb_slice/results/asap7/scb_slice/base/6_final
+CHECK_TOP_FINAL = build/scb_top/results/asap7/scb_top/base/6_final
+CHECK_SLICE_LEF ?= build/scb_slice/views/scb_slice.lef
+CHECK_SLICE_LIB ?= build/scb_slice/views/scb_slice_slow.lib
+
+ifeq ($(CHECK_SLICE_STAGE),final)
+CHECK_SLICE_DEF ?= $(CHECK_SLICE_FINAL).def
+CHECK_SLICE_NETLIST ?= $(CHECK_SLICE_FINAL).v
+CHECK_SLICE_SPEF ?= $(CHECK_SLICE_FINAL).spef
+else
+CHECK_SLICE_DEF ?= build/scb_slice/scb_slice_placed.def
+CHECK_SLICE_NETLIST ?= $(CHECKS)/slice/scb_slice.v
+CHECK_SLICE_SPEF ?=
+endif
+
+ifeq ($(CHECK_TOP_STAGE),final)
+CHECK_TOP_DEF ?= $(CHECK_TOP_FINAL).def
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_FINAL).v
+CHECK_TOP_SPEF ?= $(CHECK_TOP_FINAL).spef
+else
+CHECK_TOP_DEF ?= build/scb_top/scb_top_placed.def
+CHECK_TOP_NETLIST ?= $(CHECKS)/top/scb_top.v
+CHECK_TOP_SPEF ?=
+endif
+
+# placed views
+# A placed level has no netlist of its own that matches its DEF, nor any
+# parasitics, so both are written from the DEF with wires estimated.
+$(CHECKS)/slice/scb_slice.v $(CHECKS)/slice/scb_slice.spef &: $(CHECK_SLICE_DEF) checks/level_views.tcl
+	mkdir -p $(CHECKS)/slice
+	CHECK_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)" CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_RC=$(CHECK_RC) \
+	  CHECK_DEF=$(CHECK_SLICE_DEF) CHECK_NETLIST=$(CHECKS)/slice/scb_slice.v CHECK_SPEF=$(CHECKS)/slice/scb_slice.spef \
+	  $(CHECK_TIMING) checks/level_views.tcl > $(CHECKS)/slice/views.log 2>&1 || (tail $(CHECKS)/slice/views.log; exit 1)
+
+$(CHECKS)/top/scb_top.v $(CHECKS)/top/scb_top.spef &: $(CHECK_TOP_DEF) $(CHECK_SLICE_LEF) checks/level_views.tcl
+	mkdir -p $(CHECKS)/top
+	CHECK_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" \
+	  CHECK_LIBS="$(CHECK_LIBS_slow) $(CHECK_SLICE_LIB)" CHECK_RC=$(CHECK_RC) \
+	  CHECK_DEF=$(CHECK_TOP_DEF) CHECK_NETLIST=$(CHECKS)/top/scb_top.v CHECK_SPEF=$(CHECKS)/top/scb_top.spef \
+	  $(CHECK_TIMING) checks/level_views.tcl > $(CHECKS)/top/views.log 2>&1 || (tail $(CHECKS)/top/views.log; exit 1)
+
+# scan shift
+CHECK_SCAN = $(CHECK_PYTHON) checks/scan_shift.py --kit-models $(CHECK_PLATFORM)/verilog/stdcell \
+             --model model/cells/fakeram_256x128.sv --simulate '$(call check_simulate_netlist,scan_shift_tb)'
+
+check-scan-slice: $(CHECK_SLICE_NETLIST)
+	$(CHECK_SCAN) --netlist $(CHECK_SLICE_NETLIST) --top scb_slice --work $(CHECKS)/scan_slice \
+	  --name scan_slice
+
+check-scan-top: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
+	$(CHECK_SCAN) --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) --top scb_top \
+	  --work $(CHECKS)/scan_top --name scan_top
+
+# One chain has a flop whose SE is tied low, the other a flop whose SI hangs
+# on a data input.
+check-scan-bad:
+	mkdir -p $(CHECKS)
+	$(CHECK_SCAN) --netlist tests/cases/scan_broken_chain.v --top scan_pair --work $(CHECKS)/scan_bad \
+	  --name scan_bad > $(CHECKS)/scan_bad.out; test $$? -eq 1
+	grep -q "CHECK scan_bad_chain0 [1-9][0-9]* 0 FAIL (length 3" $(CHECKS)/scan_bad.out
+	grep -q "CHECK scan_bad_chain1 unreached 0 FAIL (chain stops after 1 flop" $(CHECKS)/scan_bad.out
+	@echo "the scan check fails the chain that captures data and the chain that is cut"
+
+# outputs known after reset
+CHECK_RESET = $(CHECK_PYTHON) checks/reset_known.py $(addprefix --source ,$(CHECK_RTL)) \
+              --model model/cells/ICGx1_ASAP7_75t_L.sv --model model/cells/fakeram_256x128.sv \
+              --clock clk:1.25 --clock mgmt_clk:5.0 --reset rst_n --reset mgmt_rst_n \
+              --high rtx_ready --high pipe_ready \
+              $(foreach output,ack_ready tx_ready rtx_valid pipe_valid,--output $(output):clk) \
+              --output reg_ack:mgmt_clk --output reg_error:mgmt_clk \
+              --simulate '$(call check_simulate,reset_known_tb)'
+
+check-reset:
+	$(CHECK_RESET) --work $(CHECKS)/reset
+
+check-reset-bad:
+	mkdir -p $(CHECKS)
+	$(CHECK_RESET) --work $(CHECKS)/reset_bad --patch tests/cases/ack_ready_reset_removed.patch \
+	  --name reset_bad > $(CHECKS)/reset_bad.out; test $$? -eq 1
+	grep -q "CHECK reset_bad_ack_ready [0-9]* 4 FAIL" $(CHECKS)/reset_bad.out
+	@echo "the reset check fails the copy in which ack_ready keeps no reset"
+
+# slice utilization
+check-utilization-slice:
+	$(CHECK_PYTHON) checks/utilization.py --def $(CHECK_SLICE_DEF) $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+	  --target 52 --name utilization_slice
+
+check-utilization-bad:
+	mkdir -p $(CHECKS)
+	$(CHECK_PYTHON) checks/utilization.py --def tests/cases/utilization_sparse.def $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+	  --target 52 --name utilization_bad > $(CHECKS)/utilization_bad.out; test $$? -eq 1
+	grep -q "CHECK utilization_bad 26.86 52.0 FAIL" $(CHECKS)/utilization_bad.out
+	@echo "the utilization check fails the sparse slice"
+
+# channels between slices
+check-channel-top:
+	$(CHECK_PYTHON) checks/channel_width.py --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) --name channel_top
+
+check-channel-bad:
+	mkdir -p $(CHECKS)
+	$(CHECK_PYTHON) checks/channel_width.py --def tests/cases/channel_wide.def --lef tests/cases/channel_slice.lef \
+	  --name channel_bad > $(CHECKS)/channel_bad.out; test $$? -eq 1
+	grep -q "CHECK channel_bad 14.496 12.0 FAIL" $(CHECKS)/channel_bad.out
+	@echo "the channel check fails the 14.5 um channel between u_slice3 and u_slice4"
+
+# SLVT share
+check-slvt-slice:
+	$(CHECK_PYTHON) checks/slvt_share.py $(CHECK_SLICE_DEF) --name slvt_slice
+
+check-slvt-top:
+	$(CHECK_PYTHON) checks/slvt_share.py $(CHECK_TOP_DEF) --name slvt_top
+
+check-slvt-bad:
+	mkdir -p $(CHECKS)
+	$(CHECK_PYTHON) checks/slvt_share.py tests/cases/slvt_heavy.v --name slvt_bad > $(CHECKS)/slvt_bad.out; test $$? -eq 1
+	grep -q "CHECK slvt_bad 75.00 32.0 FAIL" $(CHECKS)/slvt_bad.out
+	@echo "the SLVT check fails the netlist with three SLVT cells in four"
+
+# clock skew and insertion delay
+CHECK_CLOCK = $(CHECK_PYTHON) checks/clock_skew.py --lef $(CHECK_TECH_LEF) $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+              $(addprefix --lib ,$(CHECK_LIBS_slow)) --run '$(CHECK_TIMING)'
+
+check-clock-slice:
+	$(CHECK_CLOCK) --def $(CHECK_SLICE_DEF) --sdc constraints/scb_slice_func.sdc \
+	  $(if $(CHECK_SLICE_SPEF),--spef $(CHECK_SLICE_SPEF),--rc $(CHECK_RC)) --work $(CHECKS)/clock --name clock_slice
+
+check-clock-top:
+	$(CHECK_CLOCK) --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) --lib $(CHECK_SLICE_LIB) \
+	  --sdc constraints/scb_top_func.sdc $(if $(CHECK_TOP_SPEF),--spef $(CHECK_TOP_SPEF),--rc $(CHECK_RC)) \
+	  --work $(CHECKS)/clock --name clock_top
+
+# Bounds of 1% of the period and 0.2% for the port registers, which the
+# slice's own tree cannot meet.
+check-clock-bad:
+	mkdir -p $(CHECKS)
+	$(CHECK_CLOCK) --def $(CHECK_SLICE_FINAL).def --spef $(CHECK_SLICE_FINAL).spef --sdc constraints/scb_slice_func.sdc \
+	  --skew-share 1 --port-share 0.2 --port-floor 0 --work $(CHECKS)/clock --name clock_bad \
+	  > $(CHECKS)/clock_bad.out; test $$? -eq 1
+	grep -q "CHECK clock_bad_clk_skew [0-9.]* 12.5 FAIL" $(CHECKS)/clock_bad.out
+	grep -q "CHECK clock_bad_clk_port_spread [0-9.]* 2.5 FAIL" $(CHECKS)/clock_bad.out
+	@echo "the clock check fails bounds that the slice's tree does not meet"
+
+# flat timing across the hierarchy
+# Every mode at both corners, each in a session of its own.
+CHECK_FLAT_ESTIMATED = $(if $(and $(CHECK_TOP_SPEF),$(CHECK_SLICE_SPEF)),,--estimated)
+CHECK_FLAT_TOP_SPEF = $(or $(CHECK_TOP_SPEF),$(CHECKS)/top/scb_top.spef)
+CHECK_FLAT_SLICE_SPEF = $(or $(CHECK_SLICE_SPEF),$(CHECKS)/slice/scb_slice.spef)
+check_flat = $(CHECK_PYTHON) checks/flat_timing.py --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) \
+             --spef-top $(CHECK_FLAT_TOP_SPEF) --spef-block $(CHECK_FLAT_SLICE_SPEF) $(CHECK_FLAT_ESTIMATED) \
+             --sdc constraints/scb_top_$(1).sdc $(addprefix --lib ,$(CHECK_LIBS_$(2))) \
+             --run '$(CHECK_TIMING)' --work $(CHECKS)/flat --name flat_$(1)_$(2)
+
+check-flat: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_FLAT_TOP_SPEF) $(CHECK_FLAT_SLICE_SPEF)
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call check_flat,$(mode),$(corner)) || status=1;)) \
+	exit $$status
+
+# A clk period of 300 ps, a quarter of the real one.
+check-flat-bad: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_FLAT_TOP_SPEF) $(CHECK_FLAT_SLICE_SPEF)
+	mkdir -p $(CHECKS)
+	$(call check_flat,func,slow) --period clk=300 --name flat_bad > $(CHECKS)/flat_bad.out; test $$? -eq 1
+	grep -q "CHECK flat_bad_setup -[0-9.]* 0 FAIL" $(CHECKS)/flat_bad.out
+	@echo "the flat timing check fails a clk period of 300 ps"
+
+checks: check-scan-slice check-scan-top check-reset check-utilization-slice check-channel-top \
+        check-slvt-slice check-slvt-top check-clock-slice check-clock-top check-flat
+
+checks-bad: check-scan-bad check-reset-bad check-utilization-bad check-channel-bad check-slvt-bad \
+            check-clock-bad check-flat-bad
