@@ -11,6 +11,10 @@ space = $(empty) $(empty)
 # the flow's own variables that select the router
 FLOW_TOOL = OPENROAD_EXE=$(LAYPNR)
 
+# The top's global route keeps the slice clock branch to its layers by a
+# hook that uses the router's own commands.
+TOP_FLOW_TOOL = $(FLOW_TOOL) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/top_branch_layers.tcl
+
 # runs a layout script: $(call pnr_script,SCRIPT,LOG)
 pnr_script = $(LAYPNR) -exit -no_init $(1) > $(2) 2>&1
 
