@@ -7,10 +7,11 @@ all: place-slice
 include tools/tools.mk
 -include model/murphi/model.mk
 -include flow/scb_top/rules.mk
+include checks/checks.mk
 
 .PHONY: synth-slice floorplan-slice place-slice early-slice equiv-slice \
         check-floorplan-slice check-floorplan-bad check-placed-slice check-placed-bad ci-slice \
-        picture-slice cts-slice route-slice final-slice views-slice signoff-slice
+        picture-slice picture-final-slice cts-slice route-slice final-slice views-slice signoff-slice
 
 # cells
 # Flops without a scan twin and latches are barred, and flops and clock gates
@@ -69,7 +70,7 @@ $(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
 # The flow is called with its synthesis outputs marked old, so it never
 # notices a new netlist or script. Stale stages are removed here instead.
 SLICE_SCRIPTS = flow/scb_slice/config.mk \
-                $(addprefix flow/scb_slice/,macros.tcl pins.tcl layer_rc.tcl) \
+                $(addprefix flow/scb_slice/,macros.tcl pins.tcl layer_rc.tcl channels.tcl channels_free.tcl) \
                 $(addprefix flow/common/,edge_pins.tcl pdn.tcl scan_stitch.tcl scan_swap.tcl \
                   supply_pins.tcl tapcell.tcl)
 
@@ -186,6 +187,11 @@ picture-slice: $(SLICE_BUILD)/place.stamp
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_PLACED_DEF) PICTURE_PNG=$(CURDIR)/runs/scb_slice_place.png \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	  openroad -exit -no_splash flow/common/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+
+picture-final-slice: $(SLICE_BUILD)/final.stamp
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/runs/scb_slice_final.png \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	  openroad -exit -no_splash flow/common/picture.tcl > $(SLICE_BUILD)/picture_final.log 2>&1
 
 # reference model self-test
 MODEL_TEST = build/model_test

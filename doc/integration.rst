@@ -171,3 +171,128 @@ the pin. In ``shift`` a quarter of the 20 ns period is left outside, as at the
 top. ``scan_en`` has no delay, since it is constant in each mode. Every input
 is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries 4 fF, as the
 top's limits give for its own ports.
+
+Own checks
+----------
+
+The sign-off command leaves the figures below unmeasured, so the project
+checks them with its own scripts in ``checks/``. Each script prints one line
+for each figure, ``CHECK name value limit PASS|FAIL``, and exits non-zero on
+any failure or on an input that it cannot read. ``make checks`` runs them all
+and ``make checks-bad`` runs each on its bad input, on which it must fail.
+Results and work files are kept in ``build/checks``.
+
+The targets take the placed levels by default. ``CHECK_SLICE_STAGE=final`` and
+``CHECK_TOP_STAGE=final`` select the routed results of the flow, and every
+input can also be named on the command line (``CHECK_SLICE_DEF``,
+``CHECK_SLICE_NETLIST``, ``CHECK_SLICE_SPEF`` and the same for the top). A
+placed level has no netlist that matches its DEF and no parasitics, so both
+are written from the DEF first, with the wires estimated from the placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (target)
+     - measures
+     - limit
+     - leaves out
+   * - scan shift (``check-scan-slice``, ``check-scan-top``)
+     - Each chain is traced in the netlist from ``scan_in`` to ``scan_out``,
+       into the slices at the top, and its flops and inversions are counted.
+       The simulator then shifts a random pattern with ``scan_en`` high, both
+       clocks in phase at 20 ns and the kit's cell models without timing, and
+       compares every output bit once the chain length has passed.
+     - no mismatch, and every chain ends at its own ``scan_out``
+     - capture, shift timing, chain balance, lockups between the clocks
+   * - outputs after reset (``check-reset``)
+     - Four-state simulation of the RTL of ``scb_top`` with both resets low
+       for 16 edges of ``mgmt_clk``, then 2,000 edges of ``clk`` of idle
+       traffic (no valid, ``rtx_ready`` and ``pipe_ready`` high). The control
+       outputs ``ack_ready``, ``tx_ready``, ``rtx_valid`` and ``pipe_valid``
+       are sampled on ``clk``, and ``reg_ack`` and ``reg_error`` on
+       ``mgmt_clk``.
+     - known from the fourth edge of its own clock after the resets are
+       asserted, and never unknown after
+     - data outputs, ``scan_out``, the netlist, a reset during traffic, and
+       unknowns that RTL semantics hide in conditions
+   * - slice utilization (``check-utilization-slice``)
+     - standard cells, taps and macros over the core, from the DEF and the
+       LEFs, with fill and decap cells left out
+     - 52%, passed from 50.0% to 52.5%
+     - the top, and the density of any one region
+   * - channel width (``check-channel-top``)
+     - the gap between each slice instance and its neighbor to the east, from
+       the top's DEF and the slice's LEF
+     - at most 12 um, and no overlap
+     - what stands or is routed in the channels
+   * - SLVT share (``check-slvt-slice``, ``check-slvt-top``)
+     - cells whose master ends in ``_SL`` over every standard cell of one
+       level, taps, fill and decap left out, from a DEF or a netlist
+     - at most 32%
+     - shares by area or leakage, and the threshold of flops and clock cells
+   * - clock tree (``check-clock-slice``, ``check-clock-top``)
+     - The latency of each flop is the mean of its early and late clock
+       arrival at the slow corner in ``func``, with propagated clocks. It is
+       written to a report, with the minimum and maximum insertion delay and
+       the skew (maximum less minimum) of each clock. Port registers, the
+       flops reached from an input or reaching an output, are measured
+       against their own mean. Clock pins of macros (the SRAMs, and the
+       slices at the top) are reported apart.
+     - skew at most 5% of the period (62.5 ps on ``clk``, 250 ps on
+       ``mgmt_clk``), port registers within 5% of the period or 30 ps of
+       their mean, whichever is larger
+     - the fast corner, uncertainty and reconvergence pessimism, clock slew,
+       and latency across the slice boundary
+   * - flat timing (``check-flat``)
+     - Both netlists are read and the top is linked with the slices as
+       netlists, the top's SPEF and the slice's SPEF once for each
+       ``u_slice<i>``. Each mode (``func``, ``shift``) is timed with the
+       top's constraints at each corner (slow, fast), in a session of its
+       own, and the worst setup and hold paths are reported.
+     - slack at least 0
+     - the typical corner, crosstalk, and nets that a SPEF lacks, which are
+       timed without wire
+
+The clock check reads the tree that the flow builds. A placed level has none,
+so its figures are those of one unbuffered clock net and it fails. The check
+is meant for the levels from the clock tree on. The flat check propagates
+clocks only when every level comes with extracted parasitics. Otherwise the
+parasitics are estimated from placement, the clocks are ideal, and each line
+says so.
+
+The slice height is a whole number of rows, chosen for 52% after the clock
+tree and hold repair. A placed slice lacks both and reads lower, which the
+lower bound of 50% allows. Growth past the 10% allowance is accepted up to
+52.5%, half a point or 131 um2 of cells. Beyond that the outline must be
+derived again from the netlist instead.
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+
+   * - check (target)
+     - bad input
+     - failure expected
+   * - scan shift (``check-scan-bad``)
+     - ``tests/cases/scan_broken_chain.v``, in which one chain has a flop
+       with SE tied low and the other a flop whose SI hangs on a data input
+     - mismatches on chain 0, and chain 1 does not reach ``scan_out[1]``
+   * - outputs after reset (``check-reset-bad``)
+     - ``tests/cases/ack_ready_reset_removed.patch``, applied to a copy of the
+       RTL, which takes the reset off the register behind ``ack_ready``
+     - ``ack_ready`` unknown while the core reset is asserted
+   * - slice utilization (``check-utilization-bad``)
+     - ``tests/cases/utilization_sparse.def``, the SRAMs and two cells
+     - 26.86%
+   * - channel width (``check-channel-bad``)
+     - ``tests/cases/channel_wide.def`` and ``tests/cases/channel_slice.lef``
+     - 14.496 um between ``u_slice3`` and ``u_slice4``
+   * - SLVT share (``check-slvt-bad``)
+     - ``tests/cases/slvt_heavy.v``
+     - 75%
+   * - clock tree (``check-clock-bad``)
+     - the routed slice against bounds of 1% of the period for the skew and
+       0.2% for the port registers
+     - skew and port spread
+   * - flat timing (``check-flat-bad``)
+     - a ``clk`` period of 300 ps in place of 1.25 ns
+     - negative setup slack

@@ -6,3 +6,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 005,scb_top,placement,-167.8,-44611.3,,3613,,,e9a2add
 006,scb_top,placement,118.8,0.0,,13,,3634,e9a2add
 007,scb_top,placement,38.8,0.0,,551,,3952,e9a2add
+008,scb_slice,final,42.9,0.0,3.0,13,0,14295,ab13934
+009,scb_slice,signoff,49.7,0.0,5.5,13,0,14191,ab13934

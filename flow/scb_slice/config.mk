@@ -39,7 +39,45 @@ export PDN_TCL = $(FLOW_COMMON)/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scb_slice/pins.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# The SRAM channels are held to 30% so that their tracks stay free for the
+# SRAM pins. The logic pushed out of them crowds the middle of the band, and
+# a density of 0.50 spreads it again. At 0.45 the placed slack fell by 80 ps.
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scb_slice/channels.tcl
+export SLICE_CHANNEL_DENSITY = 30
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scb_slice/channels_free.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+
+# wire estimates
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scb_slice/layer_rc.tcl
+
+# clock tree
+# BUFx12f in LVT builds the whole tree. One drives a leaf of some 30 flops
+# with sharp edges, which keeps the tree shallow, and LVT keeps the clock
+# cells on the threshold of the flops and clock gates. The skew bound stops
+# the tree builder from spending skew on timing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12f_ASAP7_75t_L -max_skew 40
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scb_slice/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scb_slice/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_TIMING_SDC = $(PROJECT_DIR)/constraints/scb_slice_func.sdc
+
+# timing repair
+# Hold is repaired at both corners. The SRAM inputs need about 50 ps of hold
+# at every corner, and the 10 ps margin is kept for the top's flat timing,
+# where hold reads a few ps worse than in the slice alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+# ASAP7 has no antenna rules, so the antenna repair finds nothing. The
+# platform has no metal fill rules either, and the rows take filler and
+# decap cells only.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scb_slice/route_report.tcl
+export USE_FILL = 0
+
+# views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
