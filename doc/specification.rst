@@ -487,44 +487,35 @@ about 38,000 cells (runs 002 and 003 of the run table). The cell area below
 is that of the synthesized netlist with the exact scan area and an allowance
 of 10% for repair, the clock tree and hold buffers.
 
-.. list-table:: Slice outline at ``RANGES`` = 6
+.. list-table:: Slice outline at ``RANGES`` = 6, first placement
    :header-rows: 1
 
    * - item
      - ``base``
-     - ``strip`` (proposed)
    * - standard cells as synthesized
-     - 5,408.9 um2
      - 5,408.9 um2
    * - scan flops and the 10% allowance
      - 1,045.5 um2
-     - 1,045.5 um2
    * - taps and end cells
-     - 130.5 um2
      - 130.5 um2
    * - SRAMs (5 x 1,404.5 um2)
      - 7,022.4 um2
-     - 7,022.4 um2
    * - core outline, width x height
      - 149.904 x 174.420 um
-     - 149.904 x 162.000 um
    * - rows
      - 646
-     - 600
    * - core area
      - 26,146 um2
-     - 24,284 um2
    * - utilization
      - 52.0%
-     - 56.0%
    * - band under the SRAMs
      - 90.4 um
-     - 78.0 um
 
-The strip lowers the north edge of the slice by 46 rows (12.42 um), and the
-SRAM row moves down with it. Pins keep their position relative to the
-south-west corner of the slice. Both outlines are fixed from the frozen
-netlist at RTL freeze.
+The strip lowers the north edge of the slice, and the SRAM row moves down
+with it. Pins keep their position relative to the
+south-west corner of the slice. The routed slice grew past this outline, and
+the outlines proposed from the frozen netlist are given under RTL freeze and
+proposed outlines.
 
 The 534 slice pins are on M5 along the south edge, at least two tracks
 (0.096 um) apart. Tracks under the M5 straps are skipped, so the pins take
@@ -620,7 +611,7 @@ so the spine height stays open until the top's clock tree and routing.
 
 The length is eight slices at the strap pitch and two margins of 1.728 um.
 The height is the spine and a slice, so the strip lowers the north edge of the
-top by the slice's 12.42 um.
+top by the same amount as the slice's.
 
 West and east pins lie within the spine's height, at least two M4 tracks
 apart (the west pins take about 36 um), so the strip moves none of them.
@@ -899,3 +890,44 @@ The throughput workload uses consecutively allocated indices, holds
 ``ack_valid``, ``rtx_ready`` and ``pipe_ready`` high, and must transfer an ACK
 on at least 99% of its cycles. A slice whose intake FIFO is never empty must
 start an operation on at least 49.5% of cycles.
+
+RTL freeze and proposed outlines
+--------------------------------
+
+The RTL is frozen at commit 9fa5317. The last change before the freeze took
+the internal invariant assertions out of the RTL, because the gate-level runs
+of the sign-off start every register at random and those assertions read
+registers before the reset had acted. Later changes to the function are made
+as ECOs on the frozen design.
+
+The routed slice of run 009 holds 7,168.8 um2 of standard cells (52,253
+cells, with about 8,600 hold buffers at the SRAM inputs, the input ports and
+the scan paths) and 111 um2 of taps, against 5,408.9 um2 at synthesis. That
+is 54.7% of the present outline, so the 10% growth allowance of the outline
+script was too small, and the outlines below are taken from the routed cell
+area and the five SRAMs (7,022.4 um2), at the same width and on whole rows.
+
+.. list-table:: Proposed slice outlines from the frozen netlist
+   :header-rows: 1
+
+   * - item
+     - ``base`` (52%)
+     - ``strip`` (56%)
+   * - cells, taps and SRAMs
+     - 14,302 um2
+     - 14,302 um2
+   * - core, width x height
+     - 149.904 x 183.330 um
+     - 149.904 x 170.370 um
+   * - rows
+     - 679
+     - 631
+   * - utilization
+     - 52.0%
+     - 56.0%
+
+The strip lowers the slice's north edge by 48 rows (12.96 um). The top keeps
+its length of 1,211.76 um and its spine of 55.62 um, so its height is the
+spine and a slice: 238.95 um in ``base`` and 225.99 um in ``strip``. Hold
+buffers follow the placement, so the utilization of a layout on these
+outlines is measured again before the outlines are locked.
