@@ -45,14 +45,46 @@ ORFS_SLICE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_H
              SLICE_BUILD=$(CURDIR)/$(SLICE_BUILD) NUM_CORES=4 DONT_USE_CELLS='$(CELL_DONT_USE)' \
              $(FLOW_TOOL) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# is redone when its inputs' content changes and not when their dates do.
+STAMPS = build/stamps
+
+define content_stamp
+@mkdir -p $(STAMPS)
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/slice_synth.sha: FORCE
+	$(call content_stamp,$@,$(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl)
+
+$(STAMPS)/slice_outline.sha: FORCE
+	$(call content_stamp,$@,rtl/scb_pkg.sv flow/scb_slice/outline.py flow/scb_slice/config.mk)
+
+$(STAMPS)/slice_floorplan.sha: FORCE
+	$(call content_stamp,$@,$(SLICE_SCRIPTS))
+
+$(STAMPS)/slice_cts.sha: FORCE
+	$(call content_stamp,$@,flow/scb_slice/cts_pre.tcl flow/scb_slice/cts_post.tcl flow/common/stage_slack.tcl)
+
+$(STAMPS)/slice_route.sha: FORCE
+	$(call content_stamp,$@,flow/scb_slice/route_report.tcl)
+
+$(STAMPS)/slice_views.sha: FORCE
+	$(call content_stamp,$@,flow/scb_slice/views.tcl)
+
 # synthesis
 synth-slice: $(SLICE_NETLIST)
 
-$(SLICE_NETLIST): $(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl
+$(SLICE_NETLIST): $(STAMPS)/slice_synth.sha
 	$(call synthesize,scb_slice,$(SLICE_SOURCES),$(SLICE_SDC),$(SLICE_SYNTH))
 
 # outline from RANGES and the cell area
-$(SLICE_BUILD)/outline.mk: $(SLICE_NETLIST) rtl/scb_pkg.sv flow/scb_slice/outline.py flow/scb_slice/config.mk
+$(SLICE_BUILD)/outline.mk: $(SLICE_NETLIST) $(STAMPS)/slice_outline.sha
 	mkdir -p $(SLICE_BUILD)
 	python3 flow/scb_slice/outline.py --netlist $(SLICE_NETLIST) --package rtl/scb_pkg.sv \
 	  --config flow/scb_slice/config.mk $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
@@ -60,11 +92,11 @@ $(SLICE_BUILD)/outline.mk: $(SLICE_NETLIST) rtl/scb_pkg.sv flow/scb_slice/outlin
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
 	mkdir -p $(SLICE_RESULTS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(STAMPS)/slice_synth.sha
 	mkdir -p $(SLICE_RESULTS)
-	cp $< $@
+	cmp -s $(SLICE_SDC) $@ || cp $(SLICE_SDC) $@
 
 # floorplan and placement
 # The flow is called with its synthesis outputs marked old, so it never
@@ -78,7 +110,7 @@ floorplan-slice: $(SLICE_BUILD)/floorplan.stamp
 place-slice: $(SLICE_BUILD)/place.stamp
 
 $(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/outline.mk $(SLICE_RESULTS)/1_2_yosys.v \
-                                $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_SCRIPTS)
+                                $(SLICE_RESULTS)/1_2_yosys.sdc $(STAMPS)/slice_floorplan.sha
 	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/[2-6]_*
 	$(ORFS_SLICE) floorplan
 	touch $@
@@ -98,14 +130,13 @@ cts-slice: $(SLICE_BUILD)/cts.stamp
 route-slice: $(SLICE_BUILD)/route.stamp
 final-slice: $(SLICE_BUILD)/final.stamp
 
-$(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/place.stamp flow/scb_slice/cts_pre.tcl flow/scb_slice/cts_post.tcl \
-                          flow/common/stage_slack.tcl
+$(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/place.stamp $(STAMPS)/slice_cts.sha
 	rm -f $(SLICE_RESULTS)/[4-6]_*
 	$(ORFS_SLICE) cts
 	head -4 $(SLICE_REPORTS)/4_repaired_slack.rpt
 	touch $@
 
-$(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/cts.stamp flow/scb_slice/route_report.tcl
+$(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/cts.stamp $(STAMPS)/slice_route.sha
 	rm -f $(SLICE_RESULTS)/[5-6]_*
 	$(ORFS_SLICE) grt
 	head -4 $(SLICE_REPORTS)/5_global_route_slack.rpt
@@ -125,7 +156,7 @@ SLICE_VIEW_RUN = $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scb_slice/views.tcl
 
 views-slice: $(SLICE_VIEWS)/views.stamp
 
-$(SLICE_VIEWS)/views.stamp: $(SLICE_BUILD)/final.stamp flow/scb_slice/views.tcl
+$(SLICE_VIEWS)/views.stamp: $(SLICE_BUILD)/final.stamp $(STAMPS)/slice_views.sha
 	rm -rf $(SLICE_VIEWS) && mkdir -p $(SLICE_VIEWS)
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEW_LEF=1 > /dev/null
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_typical CORNERS=typical > /dev/null
