@@ -11,4 +11,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 010,scb_top,global route,29.3,0.0,15.0,0,,5164.5,6cf1fb7
 011,scb_top,clock tree,64.6,0.0,14.9,,,5164.5,6cf1fb7
 012,scb_top,route,90.7,0.0,12.9,0,0,5164.5,6cf1fb7
-013,scb_slice,signoff,49.7,0.0,5.5,13,0,14191,9fa5317
+014,scb_slice,signoff,49.7,0.0,5.5,13,0,14191,9fa5317

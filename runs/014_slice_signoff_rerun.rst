@@ -1,4 +1,4 @@
-013 Slice sign-off after the RTL freeze
+014 Slice sign-off after the RTL freeze
 =======================================
 
 The whole sign-off of the slice (run 009) failed only in gate-level
@@ -31,7 +31,7 @@ the README until tests reach them.
 
    * - figure
      - run 009
-     - run 013
+     - run 014
    * - setup slack, SS (ps)
      - 49.7
      - 49.7

@@ -7,46 +7,66 @@ and transmit events from the scheduler, and returns retransmit requests and
 pipe updates. The top level `scb_top` places one hardened partition,
 `scb_slice` (256 scoreboards, five 256x128 SRAMs at `RANGES` = 6), eight times.
 
-![The placed top: eight slices along the north edge, the spine along the south edge](runs/scb_top_place.png)
+![The routed top: eight slices along the north edge, the spine along the south edge](runs/scb_top_place.png)
 
-The design is not signed off. Both levels of the base revision are placed;
-clock trees, routing, GDS and the
-whole sign-off runs are the next work.
+The design is not signed off. Both levels of the base revision are routed to
+GDS and the RTL is frozen at 9fa5317. The slice's whole sign-off run fails
+only on a stale pending row, and the top's state is given below. The strip
+revision is not built yet.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| ACKs accepted per 100 cycles, spread over the slices | at least 99 | 100.0 | testbench `+test=workload`, 6cf1fb7 |
-| operations per 100 cycles, one slice saturated | at least 49.5 | 49.6 | testbench `+test=slice_rate`, 6cf1fb7 |
-| ACK port to retransmit request, no contention | at most 15 cycles | 14 | testbench `+test=latency`, 6cf1fb7 |
-| slice setup slack at placement, SS | about -60 ps or better | +66.8 ps | run 003, e9a2add |
-| top setup slack at placement, SS (slice views estimated) | about -60 ps or better | +38.8 ps | run 007, e9a2add |
-| slice cells at synthesis | 54,000 planned (lock) | 38,253 | run 002, e9a2add |
-| slice utilization, base | 52% | 52.0% (estimate after the tree) | run 003 |
-| top channels between slices | at most 12 um | 1.296 um | run 007 |
-| SLVT share of cells | at most 32% | 11% (slice, placed) | run 003 |
-| setup and hold at SS and FF with OCV, routed | no negative slack | not yet measured | |
-| static IR drop | 1% slice, 2% top | not yet measured | |
+| ACKs accepted per 100 cycles, spread over the slices | at least 99 | 100 | sign-off bench, run 014, e54955c |
+| operations per 100 cycles, one slice saturated | at least 49.5 | 49.6 | sign-off bench, run 014 |
+| ACK port to retransmit request, no contention | at most 15 cycles | 14 | sign-off bench, run 014 |
+| slice setup slack, SS, routed, OCV | at least 0 | +49.7 ps | sign-off, run 014 |
+| slice hold slack, FF, routed | at least 0 | +5.5 ps | sign-off, run 014 |
+| slice static IR drop | at most 1% | 0.48% | sign-off, run 009 |
+| slice DRC and LVS | clean | clean | sign-off, run 014 |
+| top setup and hold, routed (flow's own timing) | at least 0 | +90.7 ps SS, +12.9 ps FF | run 012 |
+| top static IR drop | at most 2% | 0.79% (slice power from Liberty only) | run 012 |
+| slice utilization, base | 52% | 54.7% routed (miss) | run 009 |
+| top channels between slices | at most 12 um | 1.296 um | own check, run 007 |
+| SLVT share of cells | at most 32% | 6.3% slice, 6.6% top | runs 009, 012 |
+| slice cells at synthesis | 54,000 planned (locked) | 38,253 | run 002 |
+| mutants caught, top level | 85% and 70% | 30 of 30, 20 of 20 | testbench, 4fa3846 |
+| line and branch coverage | 90% | 99.2%, 98.5% | testbench, 4fa3846 |
 
 ## Layout
 
 | level | outline | cells |
 |---|---|---|
-| `scb_slice` | 149.904 x 174.420 um, 5 SRAMs along the north edge, all pins south | 42,815 placed, 3,555 taps |
-| `scb_top` | 1,211.76 x 230.04 um, spine 55.62 um | 12,948 of its own at synthesis |
+| `scb_slice` | 149.904 x 174.420 um, 5 SRAMs along the north edge, all pins south | 52,253 routed (6.3% SLVT) |
+| `scb_top` | 1,211.76 x 230.04 um, spine 55.62 um (206 rows) | 35,953 of its own, routed |
 
-![The placed slice](runs/scb_slice_place.png)
+![The routed slice](runs/scb_slice_final.png)
+
+## Open
+
+- The slice is at 54.7% utilization against 52%, because about 8,600 hold
+  buffers outgrew the outline's allowance. The specification proposes the
+  outlines that 52% and 56% give from the frozen netlist.
+- The top's whole sign-off run and the strip revision are the next work.
+- The slice-level mutant draw left six survivors (run 014). Four now have
+  directed tests that catch them in every slice (6821257). The other two
+  change no output: range SRAM 0 enabled on idle cycles only rewrites words
+  at or above `range_count`, which nothing reads, and a debug read that
+  writes back stores the state it just read. They stay listed as weaknesses
+  of the mutant check, not of the bench.
 
 ## Tests
 
 `bash .ci/run` is the test command. It runs the reference model's self-test,
-`signoff run` on the top with `--only lock,design,bench,mutants` and on the
-slice with `--only lock,design,bench`, synthesis and the flow through
+`signoff run` on the top with `--only lock,design,bench,coverage,mutants` and
+on the slice with `--only lock,design,bench`, synthesis and the flow through
 placement of the slice with its floorplan, placement and constraint checks,
-the equivalence check of the placed slice netlist against the RTL, and
-`signoff run --early` on both levels. `make model` runs the Murphi models
-outside CI.
+the equivalence check of the placed slice netlist against the RTL,
+`signoff run --early` on both levels, and the project's own checks with their
+bad inputs. `make model` runs the Murphi models outside CI. `make checks` runs
+the own checks (scan shift, reset, utilization, channel width, SLVT share,
+clock skew, flat timing) on the built layouts.
 
 ## Tools
 
@@ -58,8 +78,8 @@ listed in [tools/README.rst](tools/README.rst).
 ## Documents
 
 - `doc/specification.rst`: function, pipeline, state layout, floorplan,
-  clocking and power
+  clocking, power and the RTL freeze
 - `doc/interface.rst`: ports, registers, collisions and resets
-- `doc/integration.rst`: what the top sees of the slice
+- `doc/integration.rst`: what the top sees of the slice, and the own checks
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `runs/`: the run table and a record of each run that decided something
