@@ -164,8 +164,24 @@ $(SLICE_VIEWS)/views.stamp: $(SLICE_BUILD)/final.stamp $(STAMPS)/slice_views.sha
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/scb_slice.gds
 	touch $@
 
+$(addprefix $(SLICE_VIEWS)/,scb_slice.lef scb_slice_slow.lib scb_slice_typical.lib scb_slice_fast.lib scb_slice.gds): \
+  $(SLICE_VIEWS)/views.stamp ;
+
 signoff-slice: $(SLICE_VIEWS)/views.stamp
 	signoff run signoff/scb_slice.toml
+
+# release check
+# Every level is built from the sources to GDS and signed off, the slice
+# first since the top's check of its levels reads the slice's run, and the
+# own checks then run on the final layouts. Each step runs even when an
+# earlier one failed, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k checks CHECK_SLICE_STAGE=final CHECK_TOP_STAGE=final || status=1; \
+	exit $$status
 
 # checks
 check-placed-slice: $(SLICE_BUILD)/place.stamp
