@@ -64,12 +64,13 @@ spine stays at the derived 206 rows, and the derivation in
      -
      -
    * - M5 straps apart, 15% on M4 and M6, 20% on M2
-     - 0, 0, 0
+     - 0, 0, 0, 1
      -
      -
 
 Where a cell holds several figures, the settings were run that many times,
-with the later clock tree and hold changes of run 011 in between. The
+with the later clock tree and hold changes of run 011 in between, and the
+last with the power grid of run 013. The
 detailed router found no violation in any run that was taken to the end (at
 20% and 15% on M4 and M6).
 

@@ -2,7 +2,7 @@
 =========================================
 
 The top of runs 010 and 011 was routed, filled and streamed with the slice's
-GDS merged in. The slice views and GDS were those of ``build/scb_slice/views``
+GDS merged in, with the power grid of run 013. The slice views and GDS were those of ``build/scb_slice/views``
 of 18:52, and the layout is read through the top's copy of the slice abstract
 (below). Timing figures are the flow's own, on its extraction of the routed
 top with the slices by their Liberty views.
@@ -15,23 +15,23 @@ top with the slices by their Liberty views.
    * - die
      - 1,211.76 x 230.04 um, spine 206 rows
    * - cells (no taps or fill)
-     - 35,953, of them 6,848 hold buffers, 564 clock buffers and 6.6% SLVT
+     - 36,176, of them 7,033 hold buffers, 564 clock buffers and 7.4% SLVT
    * - cell area, share of the spine's rows
-     - 5,164.5 um2, 8.2%
+     - 5,089.3 um2, 8.1%
    * - utilization (cells, taps and slices over the die)
      - 76.9%
    * - global route, gcell edges over the adjusted capacity
-     - 0
+     - 1, one track, with free tracks
    * - detailed route violations
      - 0
    * - signal wire, vias
-     - 1,014,672 um, 401,856
+     - 1,013,484 um, 400,878
    * - setup slack SS, hold slack FF
-     - 90.7 ps, 12.9 ps
+     - 88.8 ps, 13.6 ps
    * - slice clock pins at SS, FF
-     - 315.9 to 319.6 ps, 198.2 to 201.8 ps
+     - 319.6 to 323.9 ps, 200.3 to 204.6 ps
    * - top registers less slice registers at SS, FF
-     - -14.0 ps, -10.3 ps
+     - -16.1 ps, -11.8 ps
 
 Cause
 -----
@@ -68,8 +68,11 @@ itself should stop at the outline, and the copy then changes nothing.
 The M9 straps are laid one net at a time, VDD at x = 50 + 100k um and VSS at
 x = 100 + 100k um, 100 um apart for each net. The feed points model 16 um
 bumps at those x and at y = 50 and 150 um, five points a bump along the strap
-under it, 24 bumps a net. The strap widths and the M8 pitch were set after
-this run by the drop analysis of run 013.
+under it, 24 bumps a net. The strap widths and the M8 pitch come from the
+drop analysis of run 013. With that grid the global route ended one track
+over on one gcell edge in the middle of the spine (x = 575 um, y = 40 um),
+where the previous grid had ended with none, and the detailed router routed
+it clean.
 
 Not checked
 -----------

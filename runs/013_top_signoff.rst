@@ -1,9 +1,11 @@
 013 Top sign-off checks on the routed layout
 ============================================
 
-The routed top of run 012 was judged by ``signoff run signoff/scb_top.toml``
-in groups of checks (``--only``), both modes and all three corners, with the
-routed DEF and the merged GDS. The slice's own whole run occupied the machine
+The routed top was judged by ``signoff run signoff/scb_top.toml`` in groups
+of checks (``--only``), both modes and all three corners, with the routed DEF
+and the merged GDS. Slack and electrical ran on the final layout of run 012;
+the other groups ran on the layout before it, which differed only in its M8
+and M9 straps (see Fix). The slice's own whole run occupied the machine
 from 18:52 and again from 19:46 and had not ended when this record was
 written, so the top's whole run, and the checks that only it makes, are
 still to come (see Not checked).
@@ -53,8 +55,8 @@ still to come (see Not checked).
 
 ::
 
-   setup/func/SS:  0.087971 ns (at least 0), tx_valid to u_tx_in/u_head_gate/u_icg/ENA
-   hold/func/FF:   0.005767 ns (at least 0), u_admit/ack_west[35]$_DFF_P_/QN to u_slice0/ack_sack_end[31]
+   PASS  slack        36 of 36 items passed, 290 s
+   PASS  electrical   13 of 13 items passed, 289 s
    port_skew/func/SS/clk pass 0.01598 ns (at most 0.0625), u_ack_in/second_word[123]$_DFF_P_/CLK at 0.4948, mean 0.5108
    slew/func/TT pass 28.966 ps (at most 60), u_admit/ack_mid[113]$_DFF_P_/CLK; 0 of 6216 pins over
    PASS  routing      6 of 6 items passed, 783 s
@@ -67,19 +69,20 @@ still to come (see Not checked).
      - TT
      - FF
    * - worst setup slack, func
-     - 88.0 ps
-     - 223.2 ps
-     - 297.6 ps
+     - 90.8 ps
+     - 225.8 ps
+     - 299.8 ps
    * - worst hold slack, func and shift
-     - 27.4 ps
-     - 15.8 ps
-     - 5.8 ps
-   * - mean clock arrival at the top's clk registers
+     - 32.8 ps
+     - 14.0 ps
+     - 3.8 ps
+   * - mean clock arrival at the top's clk registers, layout before
      - 510.8 ps
      - 389.9 ps
      - 321.8 ps
 
-Total negative slack is 0 at every corner. The clock skew is 33.0 ps, the
+Total negative slack is 0 at every corner. The clock figures are those of the
+layout before the grid change. The clock skew is 33.0 ps, the
 largest distance of a port register from the mean 16.0 ps (limit 62.5 ps),
 and the largest clock slew at a register 29.0 ps at TT. The top draws
 8.7 mW on the workload, without the slices.
@@ -144,7 +147,9 @@ a slice:
      - 2.07%
 
 The last grid is now the flow's (``flow/scb_top/pdn.tcl``). M8 cannot be
-wider than 2 um. The slices' own 30.6 mW would put VSS at about 1.6%.
+wider than 2 um. On the final layout the same analysis gave 1.45% on VDD and
+2.06% on VSS at 40 mW a slice, so the slices' own 30.6 mW should put VSS
+near 1.6%. Sign-off's own ir check has not yet run on that grid.
 
 Not checked
 -----------

@@ -8,7 +8,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 007,scb_top,placement,38.8,0.0,,551,,3952,e9a2add
 008,scb_slice,final,42.9,0.0,3.0,13,0,14295,ab13934
 009,scb_slice,signoff,49.7,0.0,5.5,13,0,14191,ab13934
-010,scb_top,global route,29.3,0.0,15.0,0,,5164.5,6cf1fb7
-011,scb_top,clock tree,64.6,0.0,14.9,,,5164.5,6cf1fb7
-012,scb_top,route,90.7,0.0,12.9,0,0,5164.5,6cf1fb7
+010,scb_top,global route,26.1,0.0,15.0,1,,5089.3,6cf1fb7
+011,scb_top,clock tree,37.0,0.0,14.9,,,5089.3,6cf1fb7
+012,scb_top,route,88.8,0.0,13.6,1,0,5089.3,6cf1fb7
+013,scb_top,signoff (partial),90.8,0.0,3.8,1,0,5089.3,6cf1fb7
 014,scb_slice,signoff,49.7,0.0,5.5,13,0,14191,9fa5317

@@ -9,6 +9,7 @@ export TOP_FLOW = $(PROJECT_DIR)/flow/scb_top
 SCB_SLICE_LEF ?= $(PROJECT_DIR)/build/scb_slice/views/scb_slice.lef
 SCB_SLICE_LIB_SLOW ?= $(PROJECT_DIR)/build/scb_slice/views/scb_slice_slow.lib
 SCB_SLICE_LIB_FAST ?= $(PROJECT_DIR)/build/scb_slice/views/scb_slice_fast.lib
+SCB_SLICE_GDS ?= $(PROJECT_DIR)/build/scb_slice/views/scb_slice.gds
 
 # libraries and corners
 # The SRAM view is loaded, though no SRAM stands at this level, so that the
@@ -25,6 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SCB_SLICE_LIB_FAST) $(PLATFORM_DI
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/scb_top/synth/scb_top.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/scb_top_func.sdc
+export TOP_TIMING_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # floorplan
 # SPINE_WIRES is the count of east-west wires at the busiest point of the
@@ -35,6 +38,7 @@ export SLICE_CHANNEL_MIN = 1.2
 export REG_PORT_FRACTION = 0.47
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
@@ -51,5 +55,30 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
-# final report
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+# clock tree
+# BUFx12f in LVT builds the tree, as it does in the slice. Its drive carries
+# the long hops along the spine with few levels, and LVT matches the flops and
+# clock gates. The slices hang on a branch of their own (cts_pre.tcl), which
+# the builder balances against the top's registers together with the slices'
+# insertion delay from their views. The skew bound keeps the builder from
+# spending skew on timing.
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+
+# timing repair
+# Hold is repaired at both corners with 15 ps kept over the limit. With 10,
+# the scan inputs that run straight to the slices still missed by 3 ps at
+# the fast corner once extracted.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+# ASAP7 has no antenna or metal fill rules. The rows take filler and decap
+# cells only.
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_report.tcl
+export USE_FILL = 0
+
+# final layout
+export ADDITIONAL_GDS = $(SCB_SLICE_GDS)

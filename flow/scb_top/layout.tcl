@@ -22,6 +22,17 @@
 # tracks per um, which leaves M2 to the cells and the other half to detours and
 # the power grid. 1009 wires need 55.35 um, just over 205 rows of 0.27 um, so
 # the spine takes 206 rows, 55.62 um.
+#
+# The routed top bears the count out: no slice edge is crossed by more than
+# about 860 nets. What overflowed the global route was the local capacity, not the
+# through wires. Where VDD and VSS straps on M5 stood side by side, their via
+# stacks to the rails took an M4 track on every row edge in one gcell column,
+# and the merges, the register block and the hold buffers fill their own
+# gcells at the middle and under the slice pin groups. A spine of 216 or 226
+# rows moved the cells no farther from the pins and overflowed as much or
+# more. The spine therefore stays at 206 rows, with the VDD and VSS straps on
+# M5 half a pitch apart (pdn.tcl) and a smaller reserve for the detailed
+# router on M2, M4 and M6 (fastroute.tcl).
 
 proc scb_top_layout {} {
   set block [ord::get_db_block]

@@ -8,15 +8,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+
+# VDD and VSS straps on M5 stand half a pitch apart. Side by side, their via
+# stacks down to the rails put an M4 pad on every row edge in one column and
+# pinched the spine's east-west capacity there.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.300
 
 # M6 is kept sparse in the spine, because its tracks carry the east-west buses.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP_STRAP_PITCH) -offset 0.513
 
 # straps over slices and spine, and the mesh that carries power alone
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 27.0 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 54.0 -offset 10.0
+
+# The package feeds the top on M9 alone, through bumps at y = 50 and 150 um,
+# VDD at x = 50 + 100k um and VSS at x = 100 + 100k um. Each M9 strap is as
+# wide as a bump and stands under one column of them, and M8 straps of each
+# net pass under both bump rows (VSS at 47 and 147 um, VDD at 53 and 153 um),
+# so that a bump's current reaches M8 at once. M8 is at its widest, 2 um.
+# With 1.6 um straps on both layers the drop was about 5%. A pair of straps is
+# laid VSS first, so the M9 nets are laid one at a time.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.0 -pitch 12.5 -offset 22.0
+add_pdn_stripe -grid top -layer M9 -width 16.0 -pitch 100.0 -offset 50.0 -nets VDD
+add_pdn_stripe -grid top -layer M9 -width 16.0 -pitch 100.0 -offset 100.0 -nets VSS
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

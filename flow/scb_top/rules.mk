@@ -1,4 +1,5 @@
-.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top check-floorplan-top-bad
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top early-top signoff-top \
+        check-floorplan-top check-floorplan-top-bad
 
 TOP_SOURCES = rtl/scb_pkg.sv rtl/scb_top_pkg.sv rtl/scb_sync.sv rtl/scb_clock_gate.sv \
               rtl/top_reset.sv rtl/top_ack_in.sv rtl/top_tx_in.sv rtl/top_admit.sv \
@@ -15,13 +16,15 @@ TOP_PLACED_DEF = $(TOP_BUILD)/scb_top_placed.def
 SCB_SLICE_LEF ?= build/scb_slice/views/scb_slice.lef
 SCB_SLICE_LIB_SLOW ?= build/scb_slice/views/scb_slice_slow.lib
 SCB_SLICE_LIB_FAST ?= build/scb_slice/views/scb_slice_fast.lib
+SCB_SLICE_GDS ?= build/scb_slice/views/scb_slice.gds
+TOP_SLICE_LEF = $(TOP_BUILD)/slice/scb_slice.lef
 
 ORFS_TOP = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/scb_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
            NUM_CORES=4 DONT_USE_CELLS='$(CELL_DONT_USE)' \
-           SCB_SLICE_LEF=$(abspath $(SCB_SLICE_LEF)) SCB_SLICE_LIB_SLOW=$(abspath $(SCB_SLICE_LIB_SLOW)) \
-           SCB_SLICE_LIB_FAST=$(abspath $(SCB_SLICE_LIB_FAST)) \
-           $(FLOW_TOOL) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+           SCB_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SCB_SLICE_LIB_SLOW=$(abspath $(SCB_SLICE_LIB_SLOW)) \
+           SCB_SLICE_LIB_FAST=$(abspath $(SCB_SLICE_LIB_FAST)) SCB_SLICE_GDS=$(abspath $(SCB_SLICE_GDS)) \
+           $(TOP_FLOW_TOOL) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # synthesis
 # The slice is hardened on its own, so it is a black box here.
@@ -39,8 +42,14 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	cp $< $@
 
 # floorplan and placement
-TOP_SCRIPTS = flow/scb_top/config.mk $(wildcard flow/scb_top/*.tcl) flow/common/scan_swap.tcl \
-              $(SCB_SLICE_LEF) $(SCB_SLICE_LIB_SLOW) $(SCB_SLICE_LIB_FAST)
+TOP_SCRIPTS = flow/scb_top/config.mk flow/common/scan_swap.tcl \
+              $(addprefix flow/scb_top/,floorplan.tcl layout.tcl macros.tcl pins.tcl pdn.tcl tapcell.tcl \
+                scan_stitch.tcl layer_rc.tcl fastroute.tcl placed_report.tcl picture.tcl) \
+              $(TOP_SLICE_LEF) $(SCB_SLICE_LIB_SLOW) $(SCB_SLICE_LIB_FAST)
+
+$(TOP_SLICE_LEF): $(SCB_SLICE_LEF) flow/scb_top/slice_lef.py
+	mkdir -p $(dir $@)
+	python3 flow/scb_top/slice_lef.py $< $@
 
 floorplan-top: $(TOP_BUILD)/floorplan.stamp
 place-top: $(TOP_BUILD)/place.stamp
@@ -55,12 +64,42 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.stamp
 	$(ORFS_TOP) place
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scb_top/placed_report.tcl RUN_LOG_NAME_STEM=3_top_report \
 	  PLACED_DEF=$(CURDIR)/$(TOP_PLACED_DEF) PLACED_REPORT=$(CURDIR)/$(TOP_REPORTS)/3_top_placed.rpt > /dev/null
-	TOP_LEFS=$(abspath $(SCB_SLICE_LEF)) PLACED_DEF=$(CURDIR)/$(TOP_PLACED_DEF) PICTURE=$(CURDIR)/runs/scb_top_place.png \
+	TOP_LEFS=$(abspath $(TOP_SLICE_LEF)) PLACED_DEF=$(CURDIR)/$(TOP_PLACED_DEF) PICTURE=$(CURDIR)/runs/scb_top_place.png \
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scb_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	grep -E "GRT-(9010|9011|0018)|^M[2-7] |^Total " $(TOP_BUILD)/logs/asap7/scb_top/base/3_top_report.log \
 	  >> $(TOP_REPORTS)/3_top_placed.rpt
 	head -30 $(TOP_REPORTS)/3_top_placed.rpt
 	touch $@
+
+# clock tree, routing and the final layout
+# As at the slice, each stage removes the results of the stages after it.
+cts-top: $(TOP_BUILD)/cts.stamp
+route-top: $(TOP_BUILD)/route.stamp
+final-top: $(TOP_BUILD)/final.stamp
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp $(addprefix flow/scb_top/,cts_pre.tcl cts_post.tcl scan_restitch.tcl stage_report.tcl)
+	rm -f $(TOP_RESULTS)/[4-6]_*
+	$(ORFS_TOP) cts
+	head -8 $(TOP_REPORTS)/4_repaired_slack.rpt
+	touch $@
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp tools/top_branch_layers.tcl flow/scb_top/route_report.tcl
+	rm -f $(TOP_RESULTS)/[5-6]_*
+	$(ORFS_TOP) grt
+	head -8 $(TOP_REPORTS)/5_global_route_slack.rpt
+	$(ORFS_TOP) route
+	touch $@
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp $(SCB_SLICE_GDS) flow/scb_top/route_picture.tcl
+	rm -f $(TOP_RESULTS)/6_*
+	$(ORFS_TOP) finish
+	TOP_LEFS=$(abspath $(TOP_SLICE_LEF)) ROUTED_DEF=$(TOP_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/scb_top_clock.png \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scb_top/route_picture.tcl \
+	  > $(TOP_BUILD)/route_picture.log 2>&1
+	touch $@
+
+signoff-top: $(TOP_BUILD)/final.stamp
+	signoff run signoff/scb_top.toml
 
 # checks
 early-top: $(if $(wildcard $(TOP_PLACED_DEF)),,$(TOP_NETLIST))
