@@ -591,9 +591,13 @@ M4 (0.048 um pitch) and M6 (0.064 um pitch) give 36.5 horizontal tracks per
 um. At half that capacity, 1,009 wires need 55.35 um, so the spine is 206 rows
 (55.62 um). The placed top measures 818 to 992 nets across the busiest slice
 edge. The global route of the top must show no overflow in the spine. At 206
-rows it still overflows by one track on 551 gcell edges once the scan chains
-are stitched (run 007), and 226 rows (61.02 um) bring that down to 81 edges,
-so the spine height stays open until the top's clock tree and routing.
+rows it overflowed by one track on 551 gcell edges once the scan chains were
+stitched (run 007). The overflow was local, at the columns where the M5 VDD
+and VSS straps stood side by side and under the slice pin groups, and taller
+spines did not remove it. With the M5 straps half a pitch apart and a routing
+reserve of 15% on M4 and M6, the routed top ends its global route with at
+most one gcell edge one track over and routes clean (runs 010 and 012), so
+the spine stays at the derived 206 rows.
 
 .. list-table:: Top outline at ``RANGES`` = 6, as placed
    :header-rows: 1
@@ -790,11 +794,11 @@ at the north edge. M8 straps wider than 1.805 um need two cuts per
 connection, and the connections from M6 to M7 and from M8 to M9 must use a cut
 pitch that the DRC deck accepts.
 
-The top is fed only at points on M9, not over every strap. VDD points lie at
-x = 50 + 100k um and VSS points at x = 100 + 100k um, both at y = 50 and
-150 um, on M9 straps placed at those positions. That gives each net a
-bump-like pitch of 100 um, with 26 points per net, and all points lie inside
-the ``strip`` outline as well.
+The top is fed only at points on M9, not over every strap. Each net has 24
+bumps of 16 um, VDD at x = 50 + 100k um and VSS at x = 100 + 100k um, both
+at y = 50 and 150 um, each modelled by five points along the 16 um M9 strap
+under it. M8 straps are 2 um wide at a 12.5 um pitch under the bump rows.
+All points lie inside the ``strip`` outline as well (run 012).
 
 The static IR drop limit of 3% of the supply per rail is shared out between
 the levels, because their drops add. A slice may drop 1% from its M6 pins to
