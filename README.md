@@ -7,7 +7,7 @@ and transmit events from the scheduler, and returns retransmit requests and
 pipe updates. The top level `scb_top` places one hardened partition,
 `scb_slice` (256 scoreboards, five 256x128 SRAMs at `RANGES` = 6), eight times.
 
-![The routed top: eight slices along the north edge, the spine along the south edge](runs/scb_top_place.png)
+![The placed top: eight slices along the north edge, the spine along the south edge](runs/scb_top_place.png)
 
 The design is not signed off. Both levels of the base revision are routed to
 GDS and the RTL is frozen at 9fa5317. The slice's whole sign-off run fails
