@@ -13,3 +13,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 012,scb_top,route,88.8,0.0,13.6,1,0,5089.3,6cf1fb7
 013,scb_top,signoff (partial),90.8,0.0,3.8,1,0,5089.3,6cf1fb7
 014,scb_slice,signoff,49.7,0.0,5.5,13,0,14191,9fa5317
+015,scb_top,signoff (stopped in drc),90.8,0.0,3.8,1,,5089.3,e43a5e7

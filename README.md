@@ -10,9 +10,11 @@ pipe updates. The top level `scb_top` places one hardened partition,
 ![The placed top: eight slices along the north edge, the spine along the south edge](runs/scb_top_place.png)
 
 The design is not signed off. Both levels of the base revision are routed to
-GDS and the RTL is frozen at 9fa5317. The slice's whole sign-off run fails
-only on a stale pending row, and the top's state is given below. The strip
-revision is not built yet.
+GDS and the RTL is frozen at 9fa5317. The slice's whole sign-off run (run
+014) failed only on a stale pending row, since removed. The top's whole run
+(run 015) passed 26 checks and was stopped during DRC, so DRC, `levels`,
+`goals` and `record` of the top are not judged yet. The strip revision is not
+built yet.
 
 ## Targets and results
 
@@ -25,11 +27,14 @@ revision is not built yet.
 | slice hold slack, FF, routed | at least 0 | +5.5 ps | sign-off, run 014 |
 | slice static IR drop | at most 1% | 0.48% | sign-off, run 009 |
 | slice DRC and LVS | clean | clean | sign-off, run 014 |
-| top setup and hold, routed (flow's own timing) | at least 0 | +90.7 ps SS, +12.9 ps FF | run 012 |
-| top static IR drop | at most 2% | 0.79% (slice power from Liberty only) | run 012 |
-| slice utilization, base | 52% | 54.7% routed (miss) | run 009 |
-| top channels between slices | at most 12 um | 1.296 um | own check, run 007 |
-| SLVT share of cells | at most 32% | 6.3% slice, 6.6% top | runs 009, 012 |
+| top setup and hold, routed, sign-off checks | at least 0 | +90.8 ps SS, +3.8 ps FF | sign-off, run 013 |
+| flat setup and hold across the hierarchy, routed | at least 0 | +42.9 ps SS, +5.1 ps FF | own check, run 015 |
+| top gate-level runs, mutants, LVS, IR | pass | all pass | sign-off whole run, run 015 |
+| top static IR drop | at most 2% | passes, with the slices at their Liberty power only | sign-off, run 015 |
+| slice utilization, base | 52% | 54.67% routed (miss) | own check, run 015 |
+| top channels between slices | at most 12 um | 1.296 um | own check, run 015 |
+| SLVT share of cells | at most 32% | 6.32% slice, 7.38% top | own check, run 015 |
+| clock skew, port registers | 5% of the period | 20.5 and 7.7 ps slice, 34.7 and 12.9 ps top | own check, run 015 |
 | slice cells at synthesis | 54,000 planned (locked) | 38,253 | run 002 |
 | mutants caught, top level | 85% and 70% | 30 of 30, 20 of 20 | testbench, 4fa3846 |
 | line and branch coverage | 90% | 99.2%, 98.5% | testbench, 4fa3846 |
@@ -48,7 +53,8 @@ revision is not built yet.
 - The slice is at 54.7% utilization against 52%, because about 8,600 hold
   buffers outgrew the outline's allowance. The specification proposes the
   outlines that 52% and 56% give from the frozen netlist.
-- The top's whole sign-off run and the strip revision are the next work.
+- A whole sign-off run of the slice, then of the top, on the present GDS
+  and RTL, and the strip revision, are the next work.
 - The slice-level mutant draw left six survivors (run 014). Four now have
   directed tests that catch them in every slice (6821257). The other two
   change no output: range SRAM 0 enabled on idle cycles only rewrites words
