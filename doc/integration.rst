@@ -25,28 +25,31 @@ repair is still at least 52%.
      - 38,248 cells, 5,408.9 um2
    * - scan flops (SDFH in place of DFFHQN, exact)
      - 504.6 um2
-   * - repair, clock tree and hold buffers (10% of the synthesized area)
-     - 540.9 um2
+   * - repair, clock tree and hold buffers (23% of the synthesized area)
+     - 1,244.1 um2
    * - taps and end cells (estimate)
-     - 130.5 um2
+     - 135.4 um2
    * - SRAMs (5 x 1,404.5 um2)
      - 7,022.4 um2
    * - core, width x height
-     - 149.904 x 174.420 um (646 rows)
+     - 149.904 x 183.600 um (680 rows)
    * - core area
-     - 26,146.3 um2
+     - 27,522.4 um2
    * - utilization after the tree, estimated
      - 52.0%
+   * - utilization as routed (run 016)
+     - 51.55%
    * - SRAM origin y, and height of the band under the SRAMs
-     - 90.384 um
+     - 99.600 um
 
 The growth allowance is taken apart because scan is large here. Every
 register becomes an SDFH, which is 0.27 um wider than its DFFHQN, and
 registers are 18% of the cells, so scan alone adds 9.3% to the synthesized
-area. Placement added a further 6.4% in repair buffers, so the 10% allowance
-leaves about 200 um2 for the clock tree and the hold buffers. The hold buffers at the SRAM inputs can take more than that, in
-which case the final utilization ends slightly above 52%, which the
-specification allows.
+area. Placement added a further 6.4% in repair buffers, and the clock tree
+and hold repair most of the rest. The allowance of 23% is the growth measured
+on the routed slice of run 009, where about 8,600 hold buffers at the SRAM
+inputs, the input ports and the scan paths had filled the first outline, made
+with 10%, to 54.7%.
 
 The SRAM row runs from the west edge of the core. The control pair stands at
 the west end, because it takes the west one of the two middle positions, then

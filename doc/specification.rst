@@ -446,7 +446,8 @@ side. With an odd SRAM count the last range SRAM is placed MY at the east end
 with a 22 um channel of its own along the east edge, which keeps its rows wide
 enough for taps. The SRAM origins lie on multiples of 0.048 um in y, as high
 as the core allows, so that every SRAM pin lies on an M4 track. With the
-outlines below this puts them at y = 90.384 um in ``base``.
+outlines below this puts them at y = 99.600 um in ``base`` and 86.352 um in
+``strip``.
 
 The slice width is the SRAM row, 16.72 um per SRAM and 22 um per channel,
 rounded up to a multiple of 0.432 um. That step is a whole number of
@@ -485,37 +486,48 @@ core area. The first synthesis at ``RANGES`` = 8 gave 46,000 cells, and at
 accepted range, so ``RANGES`` is 6 and the planned slice size is corrected to
 about 38,000 cells (runs 002 and 003 of the run table). The cell area below
 is that of the synthesized netlist with the exact scan area and an allowance
-of 10% for repair, the clock tree and hold buffers.
+of 23% for repair, the clock tree and hold buffers. The allowance is the
+growth measured on the routed slice of run 009. The first outline took 10%,
+and the routed slice then filled 54.7% of it (run 015).
 
-.. list-table:: Slice outline at ``RANGES`` = 6, first placement
+.. list-table:: Slice outlines at ``RANGES`` = 6
    :header-rows: 1
 
    * - item
      - ``base``
+     - ``strip``
    * - standard cells as synthesized
      - 5,408.9 um2
-   * - scan flops and the 10% allowance
-     - 1,045.5 um2
+     - 5,408.9 um2
+   * - scan flops and the 23% allowance
+     - 1,748.7 um2
+     - 1,748.7 um2
    * - taps and end cells
-     - 130.5 um2
+     - 135.4 um2
+     - 128.3 um2
    * - SRAMs (5 x 1,404.5 um2)
      - 7,022.4 um2
+     - 7,022.4 um2
    * - core outline, width x height
-     - 149.904 x 174.420 um
+     - 149.904 x 183.600 um
+     - 149.904 x 170.370 um
    * - rows
-     - 646
+     - 680
+     - 631
    * - core area
-     - 26,146 um2
+     - 27,522 um2
+     - 25,539 um2
    * - utilization
      - 52.0%
+     - 56.0%
    * - band under the SRAMs
-     - 90.4 um
+     - 99.6 um
+     - 86.4 um
 
-The strip lowers the north edge of the slice, and the SRAM row moves down
-with it. Pins keep their position relative to the
-south-west corner of the slice. The routed slice grew past this outline, and
-the outlines proposed from the frozen netlist are given under RTL freeze and
-proposed outlines.
+The strip lowers the north edge of the slice by 49 rows (13.23 um), and the
+SRAM row moves down with it. Pins keep their position relative to the
+south-west corner of the slice. The routed slice on the ``base`` outline
+fills 51.55% of its core (run 016).
 
 The 534 slice pins are on M5 along the south edge, at least two tracks
 (0.096 um) apart. Tracks under the M5 straps are skipped, so the pins take
@@ -605,7 +617,7 @@ the spine stays at the derived 206 rows.
    * - item
      - ``base``
    * - die, width x height
-     - 1,211.76 x 230.04 um
+     - 1,211.76 x 239.22 um
    * - slice pitch
      - 151.2 um (a multiple of the 10.8 um M7 strap pitch)
    * - channels between slices
@@ -907,31 +919,33 @@ as ECOs on the frozen design.
 The routed slice of run 009 holds 7,168.8 um2 of standard cells (52,253
 cells, with about 8,600 hold buffers at the SRAM inputs, the input ports and
 the scan paths) and 111 um2 of taps, against 5,408.9 um2 at synthesis. That
-is 54.7% of the present outline, so the 10% growth allowance of the outline
-script was too small, and the outlines below are taken from the routed cell
-area and the five SRAMs (7,022.4 um2), at the same width and on whole rows.
+was 54.7% of the first outline, so the growth allowance of the outline script
+was raised from 10% to the measured 23%. The outlines it then gives from the
+frozen netlist are proposed for both revisions.
 
-.. list-table:: Proposed slice outlines from the frozen netlist
+.. list-table:: Proposed outlines from the frozen netlist
    :header-rows: 1
 
    * - item
      - ``base`` (52%)
      - ``strip`` (56%)
-   * - cells, taps and SRAMs
-     - 14,302 um2
-     - 14,302 um2
-   * - core, width x height
-     - 149.904 x 183.330 um
+   * - slice core, width x height
+     - 149.904 x 183.600 um
      - 149.904 x 170.370 um
-   * - rows
-     - 679
+   * - slice rows
+     - 680
      - 631
-   * - utilization
+   * - slice utilization, outline script
      - 52.0%
      - 56.0%
+   * - slice utilization, routed
+     - 51.55% (run 016)
+     - not yet routed
+   * - top die, width x height
+     - 1,211.76 x 239.22 um
+     - 1,211.76 x 225.99 um
 
-The strip lowers the slice's north edge by 48 rows (12.96 um). The top keeps
+The strip lowers the slice's north edge by 49 rows (13.23 um). The top keeps
 its length of 1,211.76 um and its spine of 55.62 um, so its height is the
-spine and a slice: 238.95 um in ``base`` and 225.99 um in ``strip``. Hold
-buffers follow the placement, so the utilization of a layout on these
-outlines is measured again before the outlines are locked.
+spine and a slice. Hold buffers follow the placement, so the utilization of
+each revision is measured on its routed slice.

@@ -24,7 +24,10 @@ export SLICE_MODE_SDCS = $(PROJECT_DIR)/constraints/scb_slice_func.sdc $(PROJECT
 # floorplan
 include $(SLICE_BUILD)/outline.mk
 export SLICE_UTILIZATION = 0.52
-export SLICE_GROWTH = 0.10
+# Repair, the clock tree and hold buffers added 23% of the synthesized cell
+# area to the routed slice of run 009, most of it hold buffers at the SRAM
+# inputs, the input ports and the scan paths.
+export SLICE_GROWTH = 0.23
 export SLICE_SRAM_CHANNEL = 22
 export SLICE_PIN_LAYER = M5
 export SLICE_PIN_PITCH = 0.096
