@@ -4,6 +4,20 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 all: place-slice
 
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# is redone when its inputs' content changes and not when their dates do.
+STAMPS = build/stamps
+
+define content_stamp
+@mkdir -p $(STAMPS)
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 -include model/murphi/model.mk
 -include flow/scb_top/rules.mk
@@ -44,20 +58,6 @@ ORFS_SLICE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_H
              DESIGN_CONFIG=$(CURDIR)/flow/scb_slice/config.mk WORK_HOME=$(CURDIR)/$(SLICE_BUILD) \
              SLICE_BUILD=$(CURDIR)/$(SLICE_BUILD) NUM_CORES=4 DONT_USE_CELLS='$(CELL_DONT_USE)' \
              $(FLOW_TOOL) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
-
-# content stamps
-# A stamp is rewritten only when the hash of its inputs changes, so a stage
-# is redone when its inputs' content changes and not when their dates do.
-STAMPS = build/stamps
-
-define content_stamp
-@mkdir -p $(STAMPS)
-@sha256sum $(2) > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
-endef
-
-.PHONY: FORCE
-FORCE:
 
 $(STAMPS)/slice_synth.sha: FORCE
 	$(call content_stamp,$@,$(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl)

@@ -30,16 +30,19 @@ ORFS_TOP = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
 # The slice is hardened on its own, so it is a black box here.
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl
+$(STAMPS)/top_synth.sha: FORCE
+	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl)
+
+$(TOP_NETLIST): $(STAMPS)/top_synth.sha
 	$(call synthesize,scb_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP_SYNTH),scb_slice)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(TOP_RESULTS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.sdc: $(STAMPS)/top_synth.sha
 	mkdir -p $(TOP_RESULTS)
-	cp $< $@
+	cmp -s $(TOP_SDC) $@ || cp $(TOP_SDC) $@
 
 # floorplan and placement
 TOP_SCRIPTS = flow/scb_top/config.mk flow/common/scan_swap.tcl \
@@ -54,7 +57,20 @@ $(TOP_SLICE_LEF): $(SCB_SLICE_LEF) flow/scb_top/slice_lef.py
 floorplan-top: $(TOP_BUILD)/floorplan.stamp
 place-top: $(TOP_BUILD)/place.stamp
 
-$(TOP_BUILD)/floorplan.stamp: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_SCRIPTS)
+# The stage stamps follow the content of their inputs, as at the slice.
+$(STAMPS)/top_floorplan.sha: FORCE $(TOP_SCRIPTS)
+	$(call content_stamp,$@,$(TOP_SCRIPTS))
+
+$(STAMPS)/top_cts.sha: FORCE
+	$(call content_stamp,$@,$(addprefix flow/scb_top/,cts_pre.tcl cts_post.tcl scan_restitch.tcl stage_report.tcl))
+
+$(STAMPS)/top_route.sha: FORCE
+	$(call content_stamp,$@,tools/top_branch_layers.tcl flow/scb_top/route_report.tcl)
+
+$(STAMPS)/top_final.sha: FORCE $(SCB_SLICE_GDS)
+	$(call content_stamp,$@,$(SCB_SLICE_GDS) flow/scb_top/route_picture.tcl)
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(STAMPS)/top_floorplan.sha
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
 	$(ORFS_TOP) floorplan
 	touch $@
@@ -77,20 +93,20 @@ cts-top: $(TOP_BUILD)/cts.stamp
 route-top: $(TOP_BUILD)/route.stamp
 final-top: $(TOP_BUILD)/final.stamp
 
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp $(addprefix flow/scb_top/,cts_pre.tcl cts_post.tcl scan_restitch.tcl stage_report.tcl)
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp $(STAMPS)/top_cts.sha
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	$(ORFS_TOP) cts
 	head -8 $(TOP_REPORTS)/4_repaired_slack.rpt
 	touch $@
 
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp tools/top_branch_layers.tcl flow/scb_top/route_report.tcl
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp $(STAMPS)/top_route.sha
 	rm -f $(TOP_RESULTS)/[5-6]_*
 	$(ORFS_TOP) grt
 	head -8 $(TOP_REPORTS)/5_global_route_slack.rpt
 	$(ORFS_TOP) route
 	touch $@
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp $(SCB_SLICE_GDS) flow/scb_top/route_picture.tcl
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp $(STAMPS)/top_final.sha
 	rm -f $(TOP_RESULTS)/6_*
 	$(ORFS_TOP) finish
 	TOP_LEFS=$(abspath $(TOP_SLICE_LEF)) ROUTED_DEF=$(TOP_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/scb_top_clock.png \
