@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-.PHONY: checks checks-bad check-scan-slice check-scan-top check-scan-bad check-reset check-reset-bad \
+.PHONY: checks checks-bad check-scan-slice check-scan-top check-scan-bad check-reset check-reset-netlist check-reset-bad \
         check-utilization-slice check-utilization-bad check-channel-top check-channel-bad \
         check-slvt-slice check-slvt-top check-slvt-bad check-clock-slice check-clock-top check-clock-bad \
         check-flat check-flat-bad
@@ -103,6 +103,19 @@ CHECK_RESET = $(CHECK_PYTHON) checks/reset_known.py $(addprefix --source ,$(CHEC
 check-reset:
 	$(CHECK_RESET) --work $(CHECKS)/reset
 
+# The same run on the slice's and the top's netlists, with the kit's cell
+# models in four states and no timing.
+check-reset-netlist: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
+	$(CHECK_PYTHON) checks/reset_known.py --source $(CHECK_SLICE_NETLIST) --source $(CHECK_TOP_NETLIST) \
+	  --ports-from rtl/scb_top.sv --kit-models $(CHECK_PLATFORM)/verilog/stdcell \
+	  --model model/cells/fakeram_256x128.sv \
+	  --clock clk:1.25 --clock mgmt_clk:5.0 --reset rst_n --reset mgmt_rst_n \
+	  --high rtx_ready --high pipe_ready \
+	  $(foreach output,ack_ready tx_ready rtx_valid pipe_valid,--output $(output):clk) \
+	  --output reg_ack:mgmt_clk --output reg_error:mgmt_clk \
+	  --simulate '$(call check_simulate_netlist,reset_known_tb)' --work $(CHECKS)/reset_netlist \
+	  --name reset_netlist
+
 check-reset-bad:
 	mkdir -p $(CHECKS)
 	$(CHECK_RESET) --work $(CHECKS)/reset_bad --patch tests/cases/ack_ready_reset_removed.patch \
@@ -192,7 +205,7 @@ check-flat-bad: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_FLAT_TOP_SPE
 	grep -q "CHECK flat_bad_setup -[0-9.]* 0 FAIL" $(CHECKS)/flat_bad.out
 	@echo "the flat timing check fails a clk period of 300 ps"
 
-checks: check-scan-slice check-scan-top check-reset check-utilization-slice check-channel-top \
+checks: check-scan-slice check-scan-top check-reset check-reset-netlist check-utilization-slice check-channel-top \
         check-slvt-slice check-slvt-top check-clock-slice check-clock-top check-flat
 
 checks-bad: check-scan-bad check-reset-bad check-utilization-bad check-channel-bad check-slvt-bad \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state simulation of the top's RTL from reset into idle traffic."""
+"""Four-state simulation of the top, as RTL or netlists, from reset into idle traffic."""
 
 import argparse
 import os
@@ -8,6 +8,8 @@ import shlex
 import shutil
 import subprocess
 import sys
+
+from scan_shift import write_models
 
 PORT = re.compile(r"^\s*(input|output)\s+(?:logic|wire|reg)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*$", re.M)
 
@@ -83,6 +85,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", action="append", required=True, help="RTL files in compile order")
     parser.add_argument("--model", action="append", default=[], help="models of cells and macros")
+    parser.add_argument("--kit-models", help="folder of the kit's cell models, for a netlist")
+    parser.add_argument("--ports-from", help="file whose header gives the top's ports (default: last source)")
     parser.add_argument("--top", default="scb_top")
     parser.add_argument("--output", action="append", required=True,
                         help="OUTPUT:CLOCK, a control output and the clock it is sampled on")
@@ -132,7 +136,7 @@ def main():
         sources = patched
 
     try:
-        ports = read_ports(sources[-1], args.top)
+        ports = read_ports(args.ports_from or sources[-1], args.top)
     except (OSError, ValueError) as error:
         print(f"CHECK {args.name}_read - - FAIL ({error})")
         return 1
@@ -144,8 +148,15 @@ def main():
 
     bench = os.path.join(args.work, "reset_known_tb.sv")
     write_bench(bench, args.top, ports, outputs, clocks, args.reset, args.hold, args.idle, args.high)
+    models = [os.path.abspath(model) for model in args.model]
+    if args.kit_models:
+        try:
+            models.insert(0, os.path.abspath(write_models(args.work, args.kit_models)))
+        except OSError as error:
+            print(f"CHECK {args.name}_models - - FAIL ({error})")
+            return 1
     with open(os.path.join(args.work, "files.f"), "w") as out:
-        for path in [os.path.abspath(model) for model in args.model] + sources + [os.path.abspath(bench)]:
+        for path in models + sources + [os.path.abspath(bench)]:
             out.write(path + "\n")
 
     log_path = os.path.join(args.work, "simulation.log")
