@@ -4,19 +4,28 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 all: place-slice
 
+# floorplan revision
+# Both revisions are built from one netlist. A revision other than base has
+# build folders, stage stamps and sign-off configurations of its own.
+REVISION ?= base
+REVISION_SUFFIX = $(if $(filter base,$(REVISION)),,_$(REVISION))
+
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # is redone when its inputs' content changes and not when their dates do.
-STAMPS = build/stamps
+SYNTH_STAMPS = build/stamps
+STAMPS = build/stamps$(REVISION_SUFFIX)
 
 define content_stamp
-@mkdir -p $(STAMPS)
+@mkdir -p $(dir $(1))
 @sha256sum $(2) > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 .PHONY: FORCE
 FORCE:
+
+SLICE_BUILD = build/scb_slice$(REVISION_SUFFIX)
 
 include tools/tools.mk
 -include model/murphi/model.mk
@@ -48,22 +57,23 @@ SLICE_SOURCES ?= rtl/scb_pkg.sv rtl/scb_sram_256x128.sv rtl/scb_clock_gate.sv \
 SLICE_SDC = constraints/scb_slice_func.sdc
 SLICE_SYNTH = build/synth/scb_slice
 SLICE_NETLIST = $(SLICE_SYNTH)/scb_slice.v
-SLICE_BUILD = build/scb_slice
-SLICE_RESULTS = $(CURDIR)/$(SLICE_BUILD)/results/asap7/scb_slice/base
-SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/scb_slice/base
+SLICE_RESULTS = $(CURDIR)/$(SLICE_BUILD)/results/asap7/scb_slice/$(REVISION)
+SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/scb_slice/$(REVISION)
 SLICE_PLACED_DEF = $(SLICE_BUILD)/scb_slice_placed.def
 SLICE_PLACED_NETLIST = $(SLICE_BUILD)/scb_slice_placed.v
 
 ORFS_SLICE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/scb_slice/config.mk WORK_HOME=$(CURDIR)/$(SLICE_BUILD) \
-             SLICE_BUILD=$(CURDIR)/$(SLICE_BUILD) NUM_CORES=4 DONT_USE_CELLS='$(CELL_DONT_USE)' \
+             SLICE_BUILD=$(CURDIR)/$(SLICE_BUILD) FLOW_VARIANT=$(REVISION) \
+             NUM_CORES=4 DONT_USE_CELLS='$(CELL_DONT_USE)' \
              $(FLOW_TOOL) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-$(STAMPS)/slice_synth.sha: FORCE
+$(SYNTH_STAMPS)/slice_synth.sha: FORCE
 	$(call content_stamp,$@,$(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl)
 
 $(STAMPS)/slice_outline.sha: FORCE
-	$(call content_stamp,$@,rtl/scb_pkg.sv flow/scb_slice/outline.py flow/scb_slice/config.mk)
+	$(call content_stamp,$@,rtl/scb_pkg.sv flow/scb_slice/outline.py flow/scb_slice/config.mk \
+	  flow/scb_slice/$(REVISION).mk)
 
 $(STAMPS)/slice_floorplan.sha: FORCE
 	$(call content_stamp,$@,$(SLICE_SCRIPTS))
@@ -80,28 +90,28 @@ $(STAMPS)/slice_views.sha: FORCE
 # synthesis
 synth-slice: $(SLICE_NETLIST)
 
-$(SLICE_NETLIST): $(STAMPS)/slice_synth.sha
+$(SLICE_NETLIST): $(SYNTH_STAMPS)/slice_synth.sha
 	$(call synthesize,scb_slice,$(SLICE_SOURCES),$(SLICE_SDC),$(SLICE_SYNTH))
 
 # outline from RANGES and the cell area
 $(SLICE_BUILD)/outline.mk: $(SLICE_NETLIST) $(STAMPS)/slice_outline.sha
 	mkdir -p $(SLICE_BUILD)
 	python3 flow/scb_slice/outline.py --netlist $(SLICE_NETLIST) --package rtl/scb_pkg.sv \
-	  --config flow/scb_slice/config.mk $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
-	  --output $@ | tee $(SLICE_BUILD)/outline.rpt
+	  --config flow/scb_slice/config.mk --config flow/scb_slice/$(REVISION).mk \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --output $@ | tee $(SLICE_BUILD)/outline.rpt
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
 	mkdir -p $(SLICE_RESULTS)
 	cmp -s $< $@ || cp $< $@
 
-$(SLICE_RESULTS)/1_2_yosys.sdc: $(STAMPS)/slice_synth.sha
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SYNTH_STAMPS)/slice_synth.sha
 	mkdir -p $(SLICE_RESULTS)
 	cmp -s $(SLICE_SDC) $@ || cp $(SLICE_SDC) $@
 
 # floorplan and placement
 # The flow is called with its synthesis outputs marked old, so it never
 # notices a new netlist or script. Stale stages are removed here instead.
-SLICE_SCRIPTS = flow/scb_slice/config.mk \
+SLICE_SCRIPTS = flow/scb_slice/config.mk flow/scb_slice/$(REVISION).mk \
                 $(addprefix flow/scb_slice/,macros.tcl pins.tcl layer_rc.tcl channels.tcl channels_free.tcl) \
                 $(addprefix flow/common/,edge_pins.tcl pdn.tcl scan_stitch.tcl scan_swap.tcl \
                   supply_pins.tcl tapcell.tcl)
@@ -168,7 +178,7 @@ $(addprefix $(SLICE_VIEWS)/,scb_slice.lef scb_slice_slow.lib scb_slice_typical.l
   $(SLICE_VIEWS)/views.stamp ;
 
 signoff-slice: $(SLICE_VIEWS)/views.stamp
-	signoff run signoff/scb_slice.toml
+	signoff run signoff/scb_slice$(REVISION_SUFFIX).toml
 
 # release check
 # Every level is built from the sources to GDS and signed off, the slice
@@ -198,7 +208,8 @@ check-placed-bad: $(SLICE_BUILD)/place.stamp
 
 check-floorplan-slice: $(SLICE_BUILD)/place.stamp
 	python3 flow/check_floorplan.py --def $(SLICE_PLACED_DEF) \
-	  --config flow/scb_slice/config.mk --config $(SLICE_BUILD)/outline.mk \
+	  --config flow/scb_slice/config.mk --config flow/scb_slice/$(REVISION).mk \
+	  --config $(SLICE_BUILD)/outline.mk \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef))
 
 # The bad floorplan must fail the check on each of its planted faults.
@@ -219,7 +230,7 @@ check-floorplan-bad:
 	@echo "the check fails the bad floorplan on each planted fault"
 
 early-slice: $(SLICE_BUILD)/place.stamp
-	signoff run signoff/scb_slice.toml --early $(SLICE_PLACED_DEF)
+	signoff run signoff/scb_slice$(REVISION_SUFFIX).toml --early $(SLICE_PLACED_DEF)
 
 # The last netlist of the flow by default; EQ_NETLIST=$(SLICE_NETLIST) proves the synthesized one.
 EQ_NETLIST ?= $(SLICE_PLACED_NETLIST)
@@ -231,12 +242,12 @@ ci-slice: place-slice check-placed-bad check-placed-slice check-floorplan-slice 
           equiv-slice early-slice
 
 picture-slice: $(SLICE_BUILD)/place.stamp
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_PLACED_DEF) PICTURE_PNG=$(CURDIR)/runs/scb_slice_place.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_PLACED_DEF) PICTURE_PNG=$(CURDIR)/runs/scb_slice$(REVISION_SUFFIX)_place.png \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	  openroad -exit -no_splash flow/common/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 
 picture-final-slice: $(SLICE_BUILD)/final.stamp
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/runs/scb_slice_final.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/runs/scb_slice$(REVISION_SUFFIX)_final.png \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	  openroad -exit -no_splash flow/common/picture.tcl > $(SLICE_BUILD)/picture_final.log 2>&1
 

@@ -5,7 +5,7 @@ include tools/checks.mk
         check-slvt-slice check-slvt-top check-slvt-bad check-clock-slice check-clock-top check-clock-bad \
         check-flat check-flat-bad
 
-CHECKS = build/checks
+CHECKS = build/checks$(REVISION_SUFFIX)
 CHECK_PYTHON = python3 -B
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECK_TECH_LEF = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -28,17 +28,17 @@ CHECK_LIBS_fast = $(subst _SS_,_FF_,$(CHECK_LIBS_slow))
 # can also be given on the command line.
 CHECK_SLICE_STAGE ?= placed
 CHECK_TOP_STAGE ?= placed
-CHECK_SLICE_FINAL = build/scb_slice/results/asap7/scb_slice/base/6_final
-CHECK_TOP_FINAL = build/scb_top/results/asap7/scb_top/base/6_final
-CHECK_SLICE_LEF ?= build/scb_slice/views/scb_slice.lef
-CHECK_SLICE_LIB ?= build/scb_slice/views/scb_slice_slow.lib
+CHECK_SLICE_FINAL = $(SLICE_BUILD)/results/asap7/scb_slice/$(REVISION)/6_final
+CHECK_TOP_FINAL = $(TOP_BUILD)/results/asap7/scb_top/$(REVISION)/6_final
+CHECK_SLICE_LEF ?= $(SLICE_BUILD)/views/scb_slice.lef
+CHECK_SLICE_LIB ?= $(SLICE_BUILD)/views/scb_slice_slow.lib
 
 ifeq ($(CHECK_SLICE_STAGE),final)
 CHECK_SLICE_DEF ?= $(CHECK_SLICE_FINAL).def
 CHECK_SLICE_NETLIST ?= $(CHECK_SLICE_FINAL).v
 CHECK_SLICE_SPEF ?= $(CHECK_SLICE_FINAL).spef
 else
-CHECK_SLICE_DEF ?= build/scb_slice/scb_slice_placed.def
+CHECK_SLICE_DEF ?= $(SLICE_BUILD)/scb_slice_placed.def
 CHECK_SLICE_NETLIST ?= $(CHECKS)/slice/scb_slice.v
 CHECK_SLICE_SPEF ?=
 endif
@@ -48,7 +48,7 @@ CHECK_TOP_DEF ?= $(CHECK_TOP_FINAL).def
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_FINAL).v
 CHECK_TOP_SPEF ?= $(CHECK_TOP_FINAL).spef
 else
-CHECK_TOP_DEF ?= build/scb_top/scb_top_placed.def
+CHECK_TOP_DEF ?= $(TOP_BUILD)/scb_top_placed.def
 CHECK_TOP_NETLIST ?= $(CHECKS)/top/scb_top.v
 CHECK_TOP_SPEF ?=
 endif
@@ -124,9 +124,12 @@ check-reset-bad:
 	@echo "the reset check fails the copy in which ack_ready keeps no reset"
 
 # slice utilization
+# the revision's target, from its flow settings
+CHECK_UTILIZATION := $(shell sed -n 's/^export SLICE_UTILIZATION = 0\.\([0-9]*\)$$/\1/p' flow/scb_slice/$(REVISION).mk)
+
 check-utilization-slice:
 	$(CHECK_PYTHON) checks/utilization.py --def $(CHECK_SLICE_DEF) $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
-	  --target 52 --name utilization_slice
+	  --target $(or $(CHECK_UTILIZATION),unset) --name utilization_slice
 
 check-utilization-bad:
 	mkdir -p $(CHECKS)

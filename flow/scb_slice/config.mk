@@ -23,7 +23,7 @@ export SLICE_MODE_SDCS = $(PROJECT_DIR)/constraints/scb_slice_func.sdc $(PROJECT
 
 # floorplan
 include $(SLICE_BUILD)/outline.mk
-export SLICE_UTILIZATION = 0.52
+include $(PROJECT_DIR)/flow/scb_slice/$(FLOW_VARIANT).mk
 # Repair, the clock tree and hold buffers added 23% of the synthesized cell
 # area to the routed slice of run 009, most of it hold buffers at the SRAM
 # inputs, the input ports and the scan paths.

@@ -117,11 +117,13 @@ def main():
     parser.add_argument("--top", default="scb_slice")
     parser.add_argument("--package", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True, help="later files override earlier ones")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_settings(path))
     target = float(settings["SLICE_UTILIZATION"])
     growth = float(settings["SLICE_GROWTH"])
     channel = float(settings["SLICE_SRAM_CHANNEL"])

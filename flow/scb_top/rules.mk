@@ -7,21 +7,21 @@ TOP_SOURCES = rtl/scb_pkg.sv rtl/scb_top_pkg.sv rtl/scb_sync.sv rtl/scb_clock_ga
 TOP_SDC = constraints/scb_top_func.sdc
 TOP_SYNTH = build/scb_top/synth
 TOP_NETLIST = $(TOP_SYNTH)/scb_top.v
-TOP_BUILD = build/scb_top
-TOP_RESULTS = $(CURDIR)/$(TOP_BUILD)/results/asap7/scb_top/base
-TOP_REPORTS = $(TOP_BUILD)/reports/asap7/scb_top/base
+TOP_BUILD = build/scb_top$(REVISION_SUFFIX)
+TOP_RESULTS = $(CURDIR)/$(TOP_BUILD)/results/asap7/scb_top/$(REVISION)
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/scb_top/$(REVISION)
 TOP_PLACED_DEF = $(TOP_BUILD)/scb_top_placed.def
 
 # slice views, from the slice's own flow
-SCB_SLICE_LEF ?= build/scb_slice/views/scb_slice.lef
-SCB_SLICE_LIB_SLOW ?= build/scb_slice/views/scb_slice_slow.lib
-SCB_SLICE_LIB_FAST ?= build/scb_slice/views/scb_slice_fast.lib
-SCB_SLICE_GDS ?= build/scb_slice/views/scb_slice.gds
+SCB_SLICE_LEF ?= $(SLICE_BUILD)/views/scb_slice.lef
+SCB_SLICE_LIB_SLOW ?= $(SLICE_BUILD)/views/scb_slice_slow.lib
+SCB_SLICE_LIB_FAST ?= $(SLICE_BUILD)/views/scb_slice_fast.lib
+SCB_SLICE_GDS ?= $(SLICE_BUILD)/views/scb_slice.gds
 TOP_SLICE_LEF = $(TOP_BUILD)/slice/scb_slice.lef
 
 ORFS_TOP = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/scb_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
-           NUM_CORES=4 DONT_USE_CELLS='$(CELL_DONT_USE)' \
+           FLOW_VARIANT=$(REVISION) NUM_CORES=4 DONT_USE_CELLS='$(CELL_DONT_USE)' \
            SCB_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SCB_SLICE_LIB_SLOW=$(abspath $(SCB_SLICE_LIB_SLOW)) \
            SCB_SLICE_LIB_FAST=$(abspath $(SCB_SLICE_LIB_FAST)) SCB_SLICE_GDS=$(abspath $(SCB_SLICE_GDS)) \
            $(TOP_FLOW_TOOL) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -30,17 +30,17 @@ ORFS_TOP = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
 # The slice is hardened on its own, so it is a black box here.
 synth-top: $(TOP_NETLIST)
 
-$(STAMPS)/top_synth.sha: FORCE
+$(SYNTH_STAMPS)/top_synth.sha: FORCE
 	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl)
 
-$(TOP_NETLIST): $(STAMPS)/top_synth.sha
+$(TOP_NETLIST): $(SYNTH_STAMPS)/top_synth.sha
 	$(call synthesize,scb_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP_SYNTH),scb_slice)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(TOP_RESULTS)
 	cmp -s $< $@ || cp $< $@
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(STAMPS)/top_synth.sha
+$(TOP_RESULTS)/1_2_yosys.sdc: $(SYNTH_STAMPS)/top_synth.sha
 	mkdir -p $(TOP_RESULTS)
 	cmp -s $(TOP_SDC) $@ || cp $(TOP_SDC) $@
 
@@ -80,9 +80,9 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.stamp
 	$(ORFS_TOP) place
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scb_top/placed_report.tcl RUN_LOG_NAME_STEM=3_top_report \
 	  PLACED_DEF=$(CURDIR)/$(TOP_PLACED_DEF) PLACED_REPORT=$(CURDIR)/$(TOP_REPORTS)/3_top_placed.rpt > /dev/null
-	TOP_LEFS=$(abspath $(TOP_SLICE_LEF)) PLACED_DEF=$(CURDIR)/$(TOP_PLACED_DEF) PICTURE=$(CURDIR)/runs/scb_top_place.png \
+	TOP_LEFS=$(abspath $(TOP_SLICE_LEF)) PLACED_DEF=$(CURDIR)/$(TOP_PLACED_DEF) PICTURE=$(CURDIR)/runs/scb_top$(REVISION_SUFFIX)_place.png \
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scb_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
-	grep -E "GRT-(9010|9011|0018)|^M[2-7] |^Total " $(TOP_BUILD)/logs/asap7/scb_top/base/3_top_report.log \
+	grep -E "GRT-(9010|9011|0018)|^M[2-7] |^Total " $(TOP_BUILD)/logs/asap7/scb_top/$(REVISION)/3_top_report.log \
 	  >> $(TOP_REPORTS)/3_top_placed.rpt
 	head -30 $(TOP_REPORTS)/3_top_placed.rpt
 	touch $@
@@ -109,17 +109,17 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp $(STAMPS)/top_route.sha
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp $(STAMPS)/top_final.sha
 	rm -f $(TOP_RESULTS)/6_*
 	$(ORFS_TOP) finish
-	TOP_LEFS=$(abspath $(TOP_SLICE_LEF)) ROUTED_DEF=$(TOP_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/scb_top_clock.png \
+	TOP_LEFS=$(abspath $(TOP_SLICE_LEF)) ROUTED_DEF=$(TOP_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/scb_top$(REVISION_SUFFIX)_clock.png \
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scb_top/route_picture.tcl \
 	  > $(TOP_BUILD)/route_picture.log 2>&1
 	touch $@
 
 signoff-top: $(TOP_BUILD)/final.stamp
-	signoff run signoff/scb_top.toml
+	signoff run signoff/scb_top$(REVISION_SUFFIX).toml
 
 # checks
 early-top: $(if $(wildcard $(TOP_PLACED_DEF)),,$(TOP_NETLIST))
-	signoff run signoff/scb_top.toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
+	signoff run signoff/scb_top$(REVISION_SUFFIX).toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
 
 check-floorplan-top:
 	python3 flow/scb_top/check_floorplan.py --config flow/scb_top/config.mk \

@@ -1,0 +1,4 @@
+# strip revision
+# The neighbor takes a strip along the north edge, so the slice loses rows
+# until its utilization reaches 56%. Pins keep their place on the south edge.
+export SLICE_UTILIZATION = 0.56
