@@ -183,7 +183,8 @@ checks them with its own scripts in ``checks/``. Each script prints one line
 for each figure, ``CHECK name value limit PASS|FAIL``, and exits non-zero on
 any failure or on an input that it cannot read. ``make checks`` runs them all
 and ``make checks-bad`` runs each on its bad input, on which it must fail.
-Results and work files are kept in ``build/checks``.
+Results and work files are kept in ``build/checks``, and in
+``build/checks_strip`` for ``REVISION=strip``.
 
 The targets take the placed levels by default. ``CHECK_SLICE_STAGE=final`` and
 ``CHECK_TOP_STAGE=final`` select the routed results of the flow, and every
@@ -207,8 +208,9 @@ are written from the DEF first, with the wires estimated from the placement.
        compares every output bit once the chain length has passed.
      - no mismatch, and every chain ends at its own ``scan_out``
      - capture, shift timing, chain balance, lockups between the clocks
-   * - outputs after reset (``check-reset``)
-     - Four-state simulation of the RTL of ``scb_top`` with both resets low
+   * - outputs after reset (``check-reset``, ``check-reset-netlist``)
+     - Four-state simulation of ``scb_top``, as RTL or as the slice's and
+       the top's netlists with the kit's cell models, with both resets low
        for 16 edges of ``mgmt_clk``, then 2,000 edges of ``clk`` of idle
        traffic (no valid, ``rtx_ready`` and ``pipe_ready`` high). The control
        outputs ``ack_ready``, ``tx_ready``, ``rtx_valid`` and ``pipe_valid``
@@ -216,12 +218,13 @@ are written from the DEF first, with the wires estimated from the placement.
        ``mgmt_clk``.
      - known from the fourth edge of its own clock after the resets are
        asserted, and never unknown after
-     - data outputs, ``scan_out``, the netlist, a reset during traffic, and
-       unknowns that RTL semantics hide in conditions
+     - data outputs, ``scan_out``, a reset during traffic, and, in the RTL
+       run, unknowns that RTL semantics hide in conditions
    * - slice utilization (``check-utilization-slice``)
      - standard cells, taps and macros over the core, from the DEF and the
        LEFs, with fill and decap cells left out
-     - 52%, passed from 50.0% to 52.5%
+     - the revision's target (52% in ``base``, 56% in ``strip``), passed
+       from 2% under it to 0.5% over it, on the routed slice
      - the top, and the density of any one region
    * - channel width (``check-channel-top``)
      - the gap between each slice instance and its neighbor to the east, from

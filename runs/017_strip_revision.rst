@@ -79,4 +79,18 @@ in three and a half minutes. Every check passed.
    * - flat setup and hold, shift
      - +14,380 ps, +8.5 ps
 
-The sign-off command has not been run on this revision yet.
+Sign-off groups
+---------------
+
+The groups that judge a new layout were run with ``--only`` on both levels
+(12 and 16 minutes, four cores each). Every item passed.
+
+::
+
+   scb_slice_strip: placement, lvs, electrical, slack, corners, routing
+   figures: setup_slack_ns=0.058951 hold_slack_ns=0.004245 cell_area_um2=7247.4
+   scb_top_strip: placement, electrical, slack, corners, routing
+   figures: setup_slack_ns=0.080745 hold_slack_ns=0.008106 cell_area_um2=5213.2
+
+No whole sign-off run has been made on this revision yet, so its bench,
+gate-level runs, equivalence, DRC, IR drop, power and levels are not judged.

@@ -16,6 +16,6 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 015,scb_top,signoff (stopped in drc),90.8,0.0,3.8,1,,5089.3,e43a5e7
 016,scb_slice,final,30.4,0.0,,37,0,14080.2,012b963
 016,scb_top,final,87.4,0.0,9.6,1,0,4876.2,b544be2
-017,scb_slice,final (strip),48.8,0.0,,68,0,14269.8,51c2526
-017,scb_top,final (strip),75.8,0.0,,3,0,,51c2526
+017,scb_slice,final (strip),59.0,0.0,4.2,68,0,14269.8,51c2526
+017,scb_top,final (strip),80.7,0.0,8.1,3,0,5213.2,51c2526
 018,scb_slice,signoff,39.1,0.0,8.3,37,0,14080.2,51c2526
