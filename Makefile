@@ -98,7 +98,8 @@ $(SLICE_BUILD)/outline.mk: $(SLICE_NETLIST) $(STAMPS)/slice_outline.sha
 	mkdir -p $(SLICE_BUILD)
 	python3 flow/scb_slice/outline.py --netlist $(SLICE_NETLIST) --package rtl/scb_pkg.sv \
 	  --config flow/scb_slice/config.mk --config flow/scb_slice/$(REVISION).mk \
-	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --output $@ | tee $(SLICE_BUILD)/outline.rpt
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --output $@.new | tee $(SLICE_BUILD)/outline.rpt
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
 	mkdir -p $(SLICE_RESULTS)

@@ -54,3 +54,11 @@ The rebuilt flow settings (the revision split of run 017) were checked to
 give this same layout. A copy of the base flow, run in a folder of its own,
 wrote the same DEF, netlist, abstract and Liberty files byte for byte. Its
 GDS differs only in the time stamps of its cell records.
+
+While this run was going, a make call meant only to refresh the stage stamps
+after the revision split also rebuilt the base slice into its own folder, about 44
+minutes into the run. The rebuilt DEF is byte for byte the one that the run
+began with, and the GDS has the same size and differs in 708 bytes of time
+stamps from the copy run. The run's report names the rebuilt GDS among its
+inputs, and checks that read the GDS before the rebuild (LVS) read the
+earlier one. Both GDS files hold the same layout.

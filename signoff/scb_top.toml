@@ -1,4 +1,4 @@
-include = "signoff/scb_top.limits.toml"
+include = ["signoff/scb_top.limits.toml", "signoff/scb_top_feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -73,60 +73,3 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the top's scan chains 16 and 17 are stitched after the first placement, and scan_out 16 and 17 are tied low in the RTL until then"
 
-# feed points
-# Each bump is a 16 um pad over one M9 strap, fed at five points along the
-# strap under it. VDD bumps stand at x = 50 + 100k um and VSS bumps at
-# x = 100 + 100k um, both at y = 50 and 150 um.
-[power]
-sources.VDD = [
-  ["M9", 50.0, 42.0], ["M9", 50.0, 46.0], ["M9", 50.0, 50.0], ["M9", 50.0, 54.0], ["M9", 50.0, 58.0],
-  ["M9", 50.0, 142.0], ["M9", 50.0, 146.0], ["M9", 50.0, 150.0], ["M9", 50.0, 154.0], ["M9", 50.0, 158.0],
-  ["M9", 150.0, 42.0], ["M9", 150.0, 46.0], ["M9", 150.0, 50.0], ["M9", 150.0, 54.0], ["M9", 150.0, 58.0],
-  ["M9", 150.0, 142.0], ["M9", 150.0, 146.0], ["M9", 150.0, 150.0], ["M9", 150.0, 154.0], ["M9", 150.0, 158.0],
-  ["M9", 250.0, 42.0], ["M9", 250.0, 46.0], ["M9", 250.0, 50.0], ["M9", 250.0, 54.0], ["M9", 250.0, 58.0],
-  ["M9", 250.0, 142.0], ["M9", 250.0, 146.0], ["M9", 250.0, 150.0], ["M9", 250.0, 154.0], ["M9", 250.0, 158.0],
-  ["M9", 350.0, 42.0], ["M9", 350.0, 46.0], ["M9", 350.0, 50.0], ["M9", 350.0, 54.0], ["M9", 350.0, 58.0],
-  ["M9", 350.0, 142.0], ["M9", 350.0, 146.0], ["M9", 350.0, 150.0], ["M9", 350.0, 154.0], ["M9", 350.0, 158.0],
-  ["M9", 450.0, 42.0], ["M9", 450.0, 46.0], ["M9", 450.0, 50.0], ["M9", 450.0, 54.0], ["M9", 450.0, 58.0],
-  ["M9", 450.0, 142.0], ["M9", 450.0, 146.0], ["M9", 450.0, 150.0], ["M9", 450.0, 154.0], ["M9", 450.0, 158.0],
-  ["M9", 550.0, 42.0], ["M9", 550.0, 46.0], ["M9", 550.0, 50.0], ["M9", 550.0, 54.0], ["M9", 550.0, 58.0],
-  ["M9", 550.0, 142.0], ["M9", 550.0, 146.0], ["M9", 550.0, 150.0], ["M9", 550.0, 154.0], ["M9", 550.0, 158.0],
-  ["M9", 650.0, 42.0], ["M9", 650.0, 46.0], ["M9", 650.0, 50.0], ["M9", 650.0, 54.0], ["M9", 650.0, 58.0],
-  ["M9", 650.0, 142.0], ["M9", 650.0, 146.0], ["M9", 650.0, 150.0], ["M9", 650.0, 154.0], ["M9", 650.0, 158.0],
-  ["M9", 750.0, 42.0], ["M9", 750.0, 46.0], ["M9", 750.0, 50.0], ["M9", 750.0, 54.0], ["M9", 750.0, 58.0],
-  ["M9", 750.0, 142.0], ["M9", 750.0, 146.0], ["M9", 750.0, 150.0], ["M9", 750.0, 154.0], ["M9", 750.0, 158.0],
-  ["M9", 850.0, 42.0], ["M9", 850.0, 46.0], ["M9", 850.0, 50.0], ["M9", 850.0, 54.0], ["M9", 850.0, 58.0],
-  ["M9", 850.0, 142.0], ["M9", 850.0, 146.0], ["M9", 850.0, 150.0], ["M9", 850.0, 154.0], ["M9", 850.0, 158.0],
-  ["M9", 950.0, 42.0], ["M9", 950.0, 46.0], ["M9", 950.0, 50.0], ["M9", 950.0, 54.0], ["M9", 950.0, 58.0],
-  ["M9", 950.0, 142.0], ["M9", 950.0, 146.0], ["M9", 950.0, 150.0], ["M9", 950.0, 154.0], ["M9", 950.0, 158.0],
-  ["M9", 1050.0, 42.0], ["M9", 1050.0, 46.0], ["M9", 1050.0, 50.0], ["M9", 1050.0, 54.0], ["M9", 1050.0, 58.0],
-  ["M9", 1050.0, 142.0], ["M9", 1050.0, 146.0], ["M9", 1050.0, 150.0], ["M9", 1050.0, 154.0], ["M9", 1050.0, 158.0],
-  ["M9", 1150.0, 42.0], ["M9", 1150.0, 46.0], ["M9", 1150.0, 50.0], ["M9", 1150.0, 54.0], ["M9", 1150.0, 58.0],
-  ["M9", 1150.0, 142.0], ["M9", 1150.0, 146.0], ["M9", 1150.0, 150.0], ["M9", 1150.0, 154.0], ["M9", 1150.0, 158.0]
-]
-sources.VSS = [
-  ["M9", 100.0, 42.0], ["M9", 100.0, 46.0], ["M9", 100.0, 50.0], ["M9", 100.0, 54.0], ["M9", 100.0, 58.0],
-  ["M9", 100.0, 142.0], ["M9", 100.0, 146.0], ["M9", 100.0, 150.0], ["M9", 100.0, 154.0], ["M9", 100.0, 158.0],
-  ["M9", 200.0, 42.0], ["M9", 200.0, 46.0], ["M9", 200.0, 50.0], ["M9", 200.0, 54.0], ["M9", 200.0, 58.0],
-  ["M9", 200.0, 142.0], ["M9", 200.0, 146.0], ["M9", 200.0, 150.0], ["M9", 200.0, 154.0], ["M9", 200.0, 158.0],
-  ["M9", 300.0, 42.0], ["M9", 300.0, 46.0], ["M9", 300.0, 50.0], ["M9", 300.0, 54.0], ["M9", 300.0, 58.0],
-  ["M9", 300.0, 142.0], ["M9", 300.0, 146.0], ["M9", 300.0, 150.0], ["M9", 300.0, 154.0], ["M9", 300.0, 158.0],
-  ["M9", 400.0, 42.0], ["M9", 400.0, 46.0], ["M9", 400.0, 50.0], ["M9", 400.0, 54.0], ["M9", 400.0, 58.0],
-  ["M9", 400.0, 142.0], ["M9", 400.0, 146.0], ["M9", 400.0, 150.0], ["M9", 400.0, 154.0], ["M9", 400.0, 158.0],
-  ["M9", 500.0, 42.0], ["M9", 500.0, 46.0], ["M9", 500.0, 50.0], ["M9", 500.0, 54.0], ["M9", 500.0, 58.0],
-  ["M9", 500.0, 142.0], ["M9", 500.0, 146.0], ["M9", 500.0, 150.0], ["M9", 500.0, 154.0], ["M9", 500.0, 158.0],
-  ["M9", 600.0, 42.0], ["M9", 600.0, 46.0], ["M9", 600.0, 50.0], ["M9", 600.0, 54.0], ["M9", 600.0, 58.0],
-  ["M9", 600.0, 142.0], ["M9", 600.0, 146.0], ["M9", 600.0, 150.0], ["M9", 600.0, 154.0], ["M9", 600.0, 158.0],
-  ["M9", 700.0, 42.0], ["M9", 700.0, 46.0], ["M9", 700.0, 50.0], ["M9", 700.0, 54.0], ["M9", 700.0, 58.0],
-  ["M9", 700.0, 142.0], ["M9", 700.0, 146.0], ["M9", 700.0, 150.0], ["M9", 700.0, 154.0], ["M9", 700.0, 158.0],
-  ["M9", 800.0, 42.0], ["M9", 800.0, 46.0], ["M9", 800.0, 50.0], ["M9", 800.0, 54.0], ["M9", 800.0, 58.0],
-  ["M9", 800.0, 142.0], ["M9", 800.0, 146.0], ["M9", 800.0, 150.0], ["M9", 800.0, 154.0], ["M9", 800.0, 158.0],
-  ["M9", 900.0, 42.0], ["M9", 900.0, 46.0], ["M9", 900.0, 50.0], ["M9", 900.0, 54.0], ["M9", 900.0, 58.0],
-  ["M9", 900.0, 142.0], ["M9", 900.0, 146.0], ["M9", 900.0, 150.0], ["M9", 900.0, 154.0], ["M9", 900.0, 158.0],
-  ["M9", 1000.0, 42.0], ["M9", 1000.0, 46.0], ["M9", 1000.0, 50.0], ["M9", 1000.0, 54.0], ["M9", 1000.0, 58.0],
-  ["M9", 1000.0, 142.0], ["M9", 1000.0, 146.0], ["M9", 1000.0, 150.0], ["M9", 1000.0, 154.0], ["M9", 1000.0, 158.0],
-  ["M9", 1100.0, 42.0], ["M9", 1100.0, 46.0], ["M9", 1100.0, 50.0], ["M9", 1100.0, 54.0], ["M9", 1100.0, 58.0],
-  ["M9", 1100.0, 142.0], ["M9", 1100.0, 146.0], ["M9", 1100.0, 150.0], ["M9", 1100.0, 154.0], ["M9", 1100.0, 158.0],
-  ["M9", 1200.0, 42.0], ["M9", 1200.0, 46.0], ["M9", 1200.0, 50.0], ["M9", 1200.0, 54.0], ["M9", 1200.0, 58.0],
-  ["M9", 1200.0, 142.0], ["M9", 1200.0, 146.0], ["M9", 1200.0, 150.0], ["M9", 1200.0, 154.0], ["M9", 1200.0, 158.0]
-]

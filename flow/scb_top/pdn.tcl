@@ -21,15 +21,20 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
 
 # The package feeds the top on M9 alone, through bumps at y = 50 and 150 um,
-# VDD at x = 50 + 100k um and VSS at x = 100 + 100k um. Each M9 strap is as
-# wide as a bump and stands under one column of them, and M8 straps of each
-# net pass under both bump rows (VSS at 47 and 147 um, VDD at 53 and 153 um),
-# so that a bump's current reaches M8 at once. M8 is at its widest, 2 um.
-# With 1.6 um straps on both layers the drop was about 5%. A pair of straps is
-# laid VSS first, so the M9 nets are laid one at a time.
+# VDD at x = 50 + 100k um and VSS at x = 100 + 100k um. Under each column of
+# bumps stand five M9 straps of one net, 2 um wide at a 3 um pitch, which
+# fill the 16 um bump. The deck allows no M9 or M8 wider than 2 um, so one
+# strap as wide as the bump fails M9.W.5. M8 straps of each net pass under
+# both bump rows (VSS at 47 and 147 um, VDD at 53 and 153 um), so that a
+# bump's current reaches M8 at once. With 1.6 um straps on both layers the
+# drop was about 5%. A pair of straps is laid VSS first, so the M9 nets are
+# laid one at a time. flow/scb_top/feed_points.py writes the sign-off's feed
+# points on these straps.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.0 -pitch 12.5 -offset 22.0
-add_pdn_stripe -grid top -layer M9 -width 16.0 -pitch 100.0 -offset 50.0 -nets VDD
-add_pdn_stripe -grid top -layer M9 -width 16.0 -pitch 100.0 -offset 100.0 -nets VSS
+foreach shift {-6.0 -3.0 0.0 3.0 6.0} {
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 100.0 -offset [expr {50.0 + $shift}] -nets VDD
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 100.0 -offset [expr {100.0 + $shift}] -nets VSS
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -1,5 +1,5 @@
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top early-top signoff-top \
-        check-floorplan-top check-floorplan-top-bad
+        check-floorplan-top check-floorplan-top-bad feed-points check-feed-points
 
 TOP_SOURCES = rtl/scb_pkg.sv rtl/scb_top_pkg.sv rtl/scb_sync.sv rtl/scb_clock_gate.sv \
               rtl/top_reset.sv rtl/top_ack_in.sv rtl/top_tx_in.sv rtl/top_admit.sv \
@@ -116,6 +116,22 @@ $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp $(STAMPS)/top_final.sha
 
 signoff-top: $(TOP_BUILD)/final.stamp
 	signoff run signoff/scb_top$(REVISION_SUFFIX).toml
+
+# feed points
+# The sign-off's IR analysis feeds the top at the bumps, on the M9 straps
+# that pdn.tcl lays under them. The die is eight slices at the 151.2 um pitch
+# and two margins of 1.728 um.
+TOP_DIE_WIDTH = 1211.76
+TOP_FEED_POINTS = signoff/scb_top_feed_points.toml
+
+feed-points:
+	python3 flow/scb_top/feed_points.py --die-width $(TOP_DIE_WIDTH) --output $(TOP_FEED_POINTS)
+
+# The committed feed points must be those that the generator writes.
+check-feed-points:
+	mkdir -p $(TOP_BUILD)
+	python3 flow/scb_top/feed_points.py --die-width $(TOP_DIE_WIDTH) --output $(TOP_BUILD)/feed_points.toml
+	cmp $(TOP_BUILD)/feed_points.toml $(TOP_FEED_POINTS)
 
 # checks
 early-top: $(if $(wildcard $(TOP_PLACED_DEF)),,$(TOP_NETLIST))
