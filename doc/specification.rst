@@ -808,9 +808,9 @@ pitch that the DRC deck accepts.
 
 The top is fed only at points on M9, not over every strap. Each net has 24
 bumps of 16 um, VDD at x = 50 + 100k um and VSS at x = 100 + 100k um, both
-at y = 50 and 150 um. Under each column of bumps stand five M9 straps of its
-net, 2 um wide at a 3 um pitch, because the DRC deck allows no M8 or M9
-wider than 2 um. Each bump is modelled by five points on each of the five
+at y = 50 and 150 um. Under each column of bumps stand three M9 straps of
+its net, 2 um wide at a 6 um pitch, because the DRC deck allows no M8 or M9
+wider than 2 um. Each bump is modelled by five points on each of the three
 straps under it. M8 straps are 2 um wide at a 12.5 um pitch under the bump
 rows. All points lie inside the ``strip`` outline as well.
 

@@ -35,10 +35,12 @@ of the deck needed.
 Fix
 ---
 
-Each 16 um strap became five straps of 2 um at a 3 um pitch under the same
-bump column (``flow/scb_top/pdn.tcl``). The feed points of the IR analysis
-moved onto the new straps, five points on each strap under each bump, and are
-now written by ``flow/scb_top/feed_points.py`` into
+Each 16 um strap became three straps of 2 um at a 6 um pitch under the same
+bump column (``flow/scb_top/pdn.tcl``). Five straps at a 3 um pitch were
+asked for first, and the grid builder laid only those at 6 um, which run 020
+found when its feed points on the missing straps lay on no wire. The feed
+points of the IR analysis lie on the straps, five points on each strap under
+each bump, and are written by ``flow/scb_top/feed_points.py`` into
 ``signoff/scb_top_feed_points.toml``, which both top configurations include.
 CI checks that the committed file is the generator's.
 

@@ -22,16 +22,17 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch $::env(TOP_S
 
 # The package feeds the top on M9 alone, through bumps at y = 50 and 150 um,
 # VDD at x = 50 + 100k um and VSS at x = 100 + 100k um. Under each column of
-# bumps stand five M9 straps of one net, 2 um wide at a 3 um pitch, which
-# fill the 16 um bump. The deck allows no M9 or M8 wider than 2 um, so one
-# strap as wide as the bump fails M9.W.5. M8 straps of each net pass under
+# bumps stand three M9 straps of one net, 2 um wide at a 6 um pitch, across
+# the 16 um bump. The deck allows no M9 or M8 wider than 2 um, so one strap
+# as wide as the bump fails M9.W.5. At a 3 um pitch the grid builder laid
+# only every other strap. M8 straps of each net pass under
 # both bump rows (VSS at 47 and 147 um, VDD at 53 and 153 um), so that a
 # bump's current reaches M8 at once. With 1.6 um straps on both layers the
 # drop was about 5%. A pair of straps is laid VSS first, so the M9 nets are
 # laid one at a time. flow/scb_top/feed_points.py writes the sign-off's feed
 # points on these straps.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.0 -pitch 12.5 -offset 22.0
-foreach shift {-6.0 -3.0 0.0 3.0 6.0} {
+foreach shift {-6.0 0.0 6.0} {
   add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 100.0 -offset [expr {50.0 + $shift}] -nets VDD
   add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 100.0 -offset [expr {100.0 + $shift}] -nets VSS
 }
