@@ -19,3 +19,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 017,scb_slice,final (strip),59.0,0.0,4.2,68,0,14269.8,51c2526
 017,scb_top,final (strip),80.7,0.0,8.1,3,0,5213.2,51c2526
 018,scb_slice,signoff,39.1,0.0,8.3,37,0,14080.2,51c2526
+019,scb_top,signoff (stopped in drc),,,,1,,,b544be2
+020,scb_top,signoff,108.6,0.0,10.3,2,0,4829.0,b8630b0
