@@ -93,7 +93,7 @@ on the slice with `--only lock,design,bench`, synthesis and the flow through
 placement of the slice in both revisions with its floorplan, placement and
 constraint checks, the equivalence check of each placed slice netlist against
 the RTL, `signoff run --early` on both levels, and the project's own checks
-with their bad inputs. A clean run took 45 minutes (10 passed, 0 failed).
+with their bad inputs. A clean run took 43 minutes (10 passed, 0 failed).
 `make model` runs the Murphi models outside CI.
 
 `make checks CHECK_SLICE_STAGE=final CHECK_TOP_STAGE=final` runs the own
