@@ -21,3 +21,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 018,scb_slice,signoff,39.1,0.0,8.3,37,0,14080.2,51c2526
 019,scb_top,signoff (stopped in drc),,,,1,,,b544be2
 020,scb_top,signoff,108.6,0.0,10.3,2,0,4829.0,b8630b0
+021,scb_slice,signoff (strip),59.0,0.0,4.2,68,0,14269.8,570ac42

@@ -17,8 +17,8 @@ five M9 straps per bump column that the feed points named had not been laid.
 With the feed points on the three laid straps, the IR check passes on the same
 layout (1.25% VDD, 1.89% VSS against 2%), and the item stands in
 `signoff/pending` until a whole run shows it. The RTL is frozen at 9fa5317.
-The strip revision is routed at both levels and passes the sign-off groups for
-a new layout and the own checks, but has had no whole sign-off run.
+In the strip revision the slice is signed off too (run 021, `SIGNOFF PASS`),
+and the top is routed and passes the own checks but has had no whole run.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ a new layout and the own checks, but has had no whole sign-off run.
 | ACKs accepted per 100 cycles, spread over the slices | at least 99 | 100 | sign-off bench, run 018 |
 | operations per 100 cycles, one slice saturated | at least 49.5 | 49.6 | sign-off bench, run 018 |
 | ACK port to retransmit request, no contention | at most 15 cycles | 14 | sign-off bench, run 018 |
-| slice setup and hold, routed, OCV | at least 0 | +39.1 ps SS, +8.3 ps FF | sign-off, run 018 |
+| slice setup and hold, routed, OCV | at least 0 | +39.1 ps SS, +8.3 ps FF (base), +59.0 ps SS, +4.2 ps FF (strip) | sign-off, runs 018 and 021 |
 | slice static IR drop | at most 1% | 0.50% VDD, 0.37% VSS | sign-off, run 018 |
 | slice DRC and LVS | clean | clean | sign-off, run 018 |
 | slice utilization, base | 52% | 51.55% routed | own check, run 016 |
@@ -67,9 +67,9 @@ south edge. The top's spine is 55.62 um (206 rows) in both revisions.
 - The top's IR check needs a whole run with the corrected feed points to
   show `SIGNOFF PASS` (pending row `scb_top:ir`). VSS drops 1.89% against
   the 2% limit, so the margin is small.
-- The strip revision needs its whole sign-off runs, slice first, then top.
-  Its sign-off groups were last run before the M9 change (run 017); the own
-  checks were run after it (run 020).
+- The strip top needs its whole sign-off run. Its sign-off groups were last
+  run before the M9 change (run 017); the own checks were run after it
+  (run 020).
 - `make signoff` has not been run end to end from a clean checkout. Its steps
   were run one at a time in the working tree (runs 016 to 020).
 - The top's global route ends with two gcell edges over in base and none in
