@@ -1,8 +1,9 @@
 021 Slice sign-off, strip revision
 ==================================
 
-The strip slice of run 017, rebuilt byte for byte in its own folder before
-the run, was signed off in one whole run with ``--record`` and ten cores, in
+The strip slice of run 017 was rebuilt by the flow from the same settings in
+its own folder before this run (its DEF was not compared with run 017's), and
+signed off in one whole run with ``--record`` and ten cores, in
 50 minutes, while CI ran on another clone.
 
 ::
