@@ -31,6 +31,7 @@ include tools/tools.mk
 -include model/murphi/model.mk
 -include flow/scb_top/rules.mk
 include checks/checks.mk
+include flow/handoff/rules.mk
 
 .PHONY: synth-slice floorplan-slice place-slice early-slice equiv-slice \
         check-floorplan-slice check-floorplan-bad check-placed-slice check-placed-bad ci-slice \
@@ -101,7 +102,20 @@ $(SLICE_BUILD)/outline.mk: $(SLICE_NETLIST) $(STAMPS)/slice_outline.sha
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --output $@.new | tee $(SLICE_BUILD)/outline.rpt
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+# A revision other than base starts from the base layout's final netlist,
+# which the base build makes first.
+SLICE_BASE_FINAL = build/scb_slice/results/asap7/scb_slice/base/6_final.v
+SLICE_START = $(if $(filter base,$(REVISION)),$(SLICE_NETLIST),$(SLICE_BASE_FINAL))
+
+.PHONY: base-final-slice
+base-final-slice:
+	$(MAKE) REVISION=base final-slice
+
+ifneq ($(REVISION),base)
+$(SLICE_BASE_FINAL): base-final-slice ;
+endif
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_START)
 	mkdir -p $(SLICE_RESULTS)
 	cmp -s $< $@ || cp $< $@
 
@@ -182,16 +196,48 @@ signoff-slice: $(SLICE_VIEWS)/views.stamp
 	signoff run signoff/scb_slice$(REVISION_SUFFIX).toml
 
 # release check
-# Every level is built from the sources to GDS and signed off, the slice
-# first since the top's check of its levels reads the slice's run, and the
-# own checks then run on the final layouts. Each step runs even when an
-# earlier one failed, and the target fails if any did.
+# Every layout of both revisions is built first, the strip revision from the
+# base layouts. The slices' sign-off runs then go side by side, and the tops'
+# after them, since the top's check of its levels reads the slice's run. The
+# own checks, the pin comparison and the hand-off views follow. Each step runs
+# even when an earlier one failed, and the target fails if any did.
+# SIGNOFF_FLAGS takes --release and --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 7
+
+.PHONY: layouts signoff-run-slice signoff-run-top
+layouts:
+	$(MAKE) REVISION=base views-slice final-top
+	$(MAKE) REVISION=strip views-slice final-top
+
+# the sign-off run alone, on layouts that are built
+signoff-run-slice:
+	signoff run signoff/scb_slice$(REVISION_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  > build/signoff_scb_slice$(REVISION_SUFFIX).log 2>&1; status=$$?; \
+	  tail -3 build/signoff_scb_slice$(REVISION_SUFFIX).log; exit $$status
+
+signoff-run-top:
+	signoff run signoff/scb_top$(REVISION_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  > build/signoff_scb_top$(REVISION_SUFFIX).log 2>&1; status=$$?; \
+	  tail -3 build/signoff_scb_top$(REVISION_SUFFIX).log; exit $$status
+
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks CHECK_SLICE_STAGE=final CHECK_TOP_STAGE=final || status=1; \
+	$(MAKE) layouts || status=1; \
+	$(MAKE) REVISION=base signoff-run-slice & base=$$!; \
+	$(MAKE) REVISION=strip signoff-run-slice & strip=$$!; \
+	wait $$base || status=1; wait $$strip || status=1; \
+	$(MAKE) REVISION=base signoff-run-top & base=$$!; \
+	$(MAKE) REVISION=strip signoff-run-top & strip=$$!; \
+	wait $$base || status=1; wait $$strip || status=1; \
+	$(MAKE) -k REVISION=base checks CHECK_SLICE_STAGE=final CHECK_TOP_STAGE=final || status=1; \
+	$(MAKE) -k REVISION=strip checks CHECK_SLICE_STAGE=final CHECK_TOP_STAGE=final || status=1; \
+	$(MAKE) -k check-pins check-ir-stack || status=1; \
+	$(MAKE) REVISION=base handoff || status=1; \
+	$(MAKE) REVISION=strip handoff || status=1; \
+	$(MAKE) REVISION=base check-handoff || status=1; \
+	$(MAKE) REVISION=strip check-handoff || status=1; \
 	exit $$status
 
 # checks

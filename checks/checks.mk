@@ -3,7 +3,7 @@ include tools/checks.mk
 .PHONY: checks checks-bad check-scan-slice check-scan-top check-scan-bad check-reset check-reset-netlist check-reset-bad \
         check-utilization-slice check-utilization-bad check-channel-top check-channel-bad \
         check-slvt-slice check-slvt-top check-slvt-bad check-clock-slice check-clock-top check-clock-bad \
-        check-flat check-flat-bad
+        check-flat check-flat-bad check-pins check-pins-slice check-pins-top check-pins-placed check-pins-bad
 
 CHECKS = build/checks$(REVISION_SUFFIX)
 CHECK_PYTHON = python3 -B
@@ -208,8 +208,85 @@ check-flat-bad: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_FLAT_TOP_SPE
 	grep -q "CHECK flat_bad_setup -[0-9.]* 0 FAIL" $(CHECKS)/flat_bad.out
 	@echo "the flat timing check fails a clk period of 300 ps"
 
+# pins of the two floorplan revisions
+# Each DEF can be given on the command line. The slice is compared from its
+# south-west corner and the top on its own die.
+PINS_REPORTS ?= build/checks/pins
+PINS_SLICE_BASE ?= build/scb_slice/results/asap7/scb_slice/base/6_final.def
+PINS_SLICE_STRIP ?= build/scb_slice_strip/results/asap7/scb_slice/strip/6_final.def
+PINS_TOP_BASE ?= build/scb_top/results/asap7/scb_top/base/6_final.def
+PINS_TOP_STRIP ?= build/scb_top_strip/results/asap7/scb_top/strip/6_final.def
+PINS_PLACED_BASE ?= build/scb_slice/scb_slice_placed.def
+PINS_PLACED_STRIP ?= build/scb_slice_strip/scb_slice_placed.def
+pin_compare = $(CHECK_PYTHON) checks/pin_compare.py --level $(1) --base $(2) --strip $(3) $(4) \
+              --report $(PINS_REPORTS)/$(5).rpt
+
+check-pins-slice:
+	mkdir -p $(PINS_REPORTS)
+	$(call pin_compare,scb_slice,$(PINS_SLICE_BASE),$(PINS_SLICE_STRIP),--relative,slice_final)
+
+check-pins-top:
+	mkdir -p $(PINS_REPORTS)
+	$(call pin_compare,scb_top,$(PINS_TOP_BASE),$(PINS_TOP_STRIP),,top_final)
+
+check-pins:
+	@mkdir -p $(PINS_REPORTS)
+	@status=0; \
+	$(call pin_compare,scb_slice,$(PINS_SLICE_BASE),$(PINS_SLICE_STRIP),--relative,slice_final) || status=1; \
+	$(call pin_compare,scb_top,$(PINS_TOP_BASE),$(PINS_TOP_STRIP),,top_final) || status=1; \
+	exit $$status
+
+check-pins-placed:
+	mkdir -p $(PINS_REPORTS)
+	$(call pin_compare,scb_slice,$(PINS_PLACED_BASE),$(PINS_PLACED_STRIP),--relative,slice_placed)
+
+# The bad pair holds a pin moved by four tracks, one on another layer, one
+# in base only, one widened and one on the north edge, and moves u_slice7.
+# Its clk and pipe_valid are written differently but lie in the same place,
+# and VDD loses a strap above the strip die.
+check-pins-bad:
+	mkdir -p $(PINS_REPORTS)
+	$(call pin_compare,scb_top,tests/cases/pins_base.def,tests/cases/pins_strip.def,,bad) \
+	  > $(PINS_REPORTS)/bad.out; test $$? -eq 1
+	grep -q "FAIL pin tx_valid moved by (+0.000, +0.192) um" $(PINS_REPORTS)/bad.out
+	grep -q "FAIL pin rtx_valid changed layer: M4 at" $(PINS_REPORTS)/bad.out
+	grep -q "FAIL pin scan_en is in base only" $(PINS_REPORTS)/bad.out
+	grep -q "FAIL pin ack_ready changed shape" $(PINS_REPORTS)/bad.out
+	grep -q "FAIL pin reg_ack is on the north edge in strip" $(PINS_REPORTS)/bad.out
+	grep -q "FAIL slice u_slice7 at (1060.128, 55.620) N in base, (1060.128, 42.390) N in strip" $(PINS_REPORTS)/bad.out
+	grep -q "FAIL scb_top: 8 pins compared, 5 moved" $(PINS_REPORTS)/bad.out
+	grep -q "NOTE pin VDD: 1 shape of base outside the strip die left out" $(PINS_REPORTS)/bad.out
+	! grep -E "FAIL pin (clk|pipe_valid|VDD) " $(PINS_REPORTS)/bad.out
+	$(call pin_compare,scb_slice,tests/cases/pins_base.def,tests/cases/pins_garbled.def,--relative,garbled) \
+	  > $(PINS_REPORTS)/garbled.out; test $$? -eq 2
+	grep -q "FAIL scb_slice: cannot compare (.*pin tx_op\[0\]: '+ VIA' not understood)" $(PINS_REPORTS)/garbled.out
+	@echo "the pin comparison fails the bad pair on each planted change and stops on the garbled DEF"
+
 checks: check-scan-slice check-scan-top check-reset check-reset-netlist check-utilization-slice check-channel-top \
         check-slvt-slice check-slvt-top check-clock-slice check-clock-top check-flat
 
 checks-bad: check-scan-bad check-reset-bad check-utilization-bad check-channel-bad check-slvt-bad \
-            check-clock-bad check-flat-bad
+            check-clock-bad check-flat-bad check-pins-bad check-ir-stack-bad check-handoff-bad
+
+# IR drop seen by a slice cell
+# The top's drop at each slice plus the slice's own worst drop, against the
+# 3% per rail that the specification shares out between the levels.
+check_ir_stack = $(CHECK_PYTHON) checks/ir_stack.py --top-ir build/signoff/scb_top$(1)/ir \
+                 --slice-report build/signoff/scb_slice$(1)/report.json --name ir_stack$(1)
+
+.PHONY: check-ir-stack check-ir-stack-bad
+check-ir-stack:
+	@status=0; \
+	$(call check_ir_stack,) || status=1; \
+	$(call check_ir_stack,_strip) || status=1; \
+	exit $$status
+
+# 2.2% at the top plus 0.9% in the slice, at u_slice3
+check-ir-stack-bad:
+	mkdir -p $(CHECKS)
+	$(CHECK_PYTHON) checks/ir_stack.py --top-ir tests/cases/ir_stack_over \
+	  --slice-report tests/cases/ir_stack_over/slice_report.json --name ir_stack_bad \
+	  > $(CHECKS)/ir_stack_bad.out; test $$? -eq 1
+	grep -q "CHECK ir_stack_bad_VDD 3.100 3.0 FAIL at u_slice3" $(CHECKS)/ir_stack_bad.out
+	grep -q "CHECK ir_stack_bad_VSS 1.929 3.0 PASS" $(CHECKS)/ir_stack_bad.out
+	@echo "the IR check fails a slice that sees 3.1% with the top's drop added"

@@ -302,3 +302,62 @@ derived again from the netlist instead.
    * - flat timing (``check-flat-bad``)
      - a ``clk`` period of 300 ps in place of 1.25 ns
      - negative setup slack
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/<revision>/scb_slice`` and ``build/handoff/<revision>/scb_top``,
+for ``base`` by default and for ``strip`` with ``REVISION=strip``. The views
+are built and never committed. Each folder holds the files below, named after
+the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``scb_slice.lef``
+     - abstract, with the occupied layers blocked over the whole outline
+   * - ``scb_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of one corner, each written in a session that loads that
+       corner alone, from the ``func`` constraints without
+       ``set_driving_cell``
+   * - ``scb_slice.gds``, ``scb_slice.def``
+     - the final layout as the flow wrote it
+   * - ``scb_slice.v``, ``scb_slice.pg.v``
+     - the final netlist without and with supply pins, both without fillers,
+       taps and decaps
+   * - ``scb_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the final layout
+   * - ``scb_slice_func.sdc``, ``scb_slice_shift.sdc``
+     - the constraints of each mode, with the port budgets resolved against
+       the routed clock tree
+   * - ``MANIFEST.txt``
+     - size and sha256 of every file
+
+The slice's LEF and Liberty views are the same files as those in
+``build/scb_slice/views``, which the top's flow reads. The top's views are
+timed with the slice's views of the same hand-off. The SPEF files are the
+final stage's extraction with the platform's rules. Those rules hold one
+process corner, so the three files of a level are equal, and they are the
+parasitics with which the Liberty views are timed.
+
+``make check-handoff`` reads the views of one revision back. Each Liberty is
+read with the technology LEF and the abstract into OpenROAD, and one instance
+of the level is linked in a wrapper. The check then requires a Liberty pin for
+every LEF pin and the reverse, in the same direction, and clock pins (``clk``,
+and ``mgmt_clk`` at the top) that are inputs marked as clocks and carry no
+combinational arc. The clock-to-output of every output is timed from the edge
+at the clock pin, without load, and must be smaller at the fast corner than at
+the slow one. The setup times are reported. The GDS is read with KLayout. Its
+only top cell must be the level, and its cell outline (``DIEAREA``, layer
+235/0) must equal the LEF's ``SIZE`` and the DEF's ``DIEAREA``. The outline
+is compared rather than the box of all shapes, because drawn shapes reach up
+to 0.023 um past the south and north edges. Every file must match its size
+and sha256 in the manifest.
+
+``make check-handoff-bad`` runs the check on the views of a small block in
+``tests/cases/handoff_block*``. The good views must pass. The truncated LEF,
+the Liberty without the clock pin and the Liberty with a combinational arc
+from the clock must each fail.

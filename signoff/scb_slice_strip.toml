@@ -1,10 +1,18 @@
-include = "signoff/scb_slice.limits.toml"
+include = "signoff/scb_slice_strip.limits.toml"
 design = "designs/scb_slice.json"
 
 [files]
 synth = "build/synth/scb_slice/scb_slice.v"
 def = "build/scb_slice_strip/results/asap7/scb_slice/strip/6_final.def"
 gds = "build/scb_slice_strip/results/asap7/scb_slice/strip/6_final.gds"
+
+# The strip revision is the base revision's netlist on a lower outline: it
+# may differ from the base layout only in placement, routing, buffers and
+# sizes, and keeps every pin's shape. The outline changes by design.
+[frozen]
+start = "build/scb_slice/results/asap7/scb_slice/base/6_final.def"
+keep = ["logic", "pins"]
+reason = "the strip revision changes the outline only: the logic and every pin shape of the base revision's final layout stay"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -40,3 +48,12 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# The pin comparison of the two revisions must catch a slice pin that moved.
+[[fault]]
+name = "moved_slice_pin"
+build = "python3 tests/faults/move_pin.py --def build/scb_slice_strip/results/asap7/scb_slice/strip/6_final.def --pin tx_valid"
+command = "make check-pins-slice"
+says = "FAIL pin tx_valid moved by (+0.192, +0.000) um"
+needs = ["build/scb_slice/results/asap7/scb_slice/base/6_final.def",
+         "build/scb_slice_strip/results/asap7/scb_slice/strip/6_final.def"]

@@ -1,10 +1,18 @@
-include = ["signoff/scb_top.limits.toml", "signoff/scb_top_feed_points.toml"]
+include = ["signoff/scb_top_strip.limits.toml", "signoff/scb_top_feed_points.toml"]
 design = "design.json"
 
 [files]
 synth = "build/scb_top/synth/scb_top.v"
 def = "build/scb_top_strip/results/asap7/scb_top/strip/6_final.def"
 gds = "build/scb_top_strip/results/asap7/scb_top/strip/6_final.gds"
+
+# The strip revision is the base revision's netlist on a lower outline: it
+# may differ from the base layout only in placement, routing, buffers and
+# sizes, and keeps every pin's shape. The outline changes by design.
+[frozen]
+start = "build/scb_top/results/asap7/scb_top/base/6_final.def"
+keep = ["logic", "pins"]
+reason = "the strip revision changes the outline only: the logic and every pin shape of the base revision's final layout stay"
 
 # The layout is made with the top's copy of the slice abstract, whose
 # obstructions are clipped to the slice outline so that its pins can be
@@ -73,3 +81,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the top's scan chains 16 and 17 are stitched after the first placement, and scan_out 16 and 17 are tied low in the RTL until then"
 
+
+# The pin comparison of the two revisions must catch a top pin that moved.
+[[fault]]
+name = "moved_top_pin"
+build = "python3 tests/faults/move_pin.py --def build/scb_top_strip/results/asap7/scb_top/strip/6_final.def --pin ack_ready"
+command = "make check-pins-top"
+says = "FAIL pin ack_ready moved by (+0.192, +0.000) um"
+needs = ["build/scb_top/results/asap7/scb_top/base/6_final.def",
+         "build/scb_top_strip/results/asap7/scb_top/strip/6_final.def"]

@@ -14,6 +14,12 @@ if {$placed < [llength [$block getInsts]] / 2} {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
+# A revision that starts from the base layout's netlist keeps its chains.
+if {[info exists ::env(KEEP_SCAN_CHAINS)] && $::env(KEEP_SCAN_CHAINS)} {
+  utl::info FLW 125 "scan chains kept from the start netlist"
+  return
+}
+
 # scan flops with their places
 set flops {}
 foreach inst [$block getInsts] {

@@ -84,3 +84,12 @@ export USE_FILL = 0
 
 # views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# revisions
+# A revision other than base starts from the base layout's final netlist, so
+# that it keeps the base logic and scan chains. Repair then only sizes and
+# buffers, and rebuilds no cone of logic.
+ifneq ($(FLOW_VARIANT),base)
+export KEEP_SCAN_CHAINS = 1
+export SKIP_PIN_SWAP = 1
+endif

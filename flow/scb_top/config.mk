@@ -82,3 +82,12 @@ export USE_FILL = 0
 
 # final layout
 export ADDITIONAL_GDS = $(SCB_SLICE_GDS)
+
+# revisions
+# A revision other than base starts from the base layout's final netlist, so
+# that it keeps the base logic and scan chains. Repair then only sizes and
+# buffers, and rebuilds no cone of logic.
+ifneq ($(FLOW_VARIANT),base)
+export KEEP_SCAN_CHAINS = 1
+export SKIP_PIN_SWAP = 1
+endif

@@ -36,7 +36,19 @@ $(SYNTH_STAMPS)/top_synth.sha: FORCE
 $(TOP_NETLIST): $(SYNTH_STAMPS)/top_synth.sha
 	$(call synthesize,scb_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP_SYNTH),scb_slice)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+# A revision other than base starts from the base layout's final netlist.
+TOP_BASE_FINAL = build/scb_top/results/asap7/scb_top/base/6_final.v
+TOP_START = $(if $(filter base,$(REVISION)),$(TOP_NETLIST),$(TOP_BASE_FINAL))
+
+.PHONY: base-final-top
+base-final-top:
+	$(MAKE) REVISION=base final-top
+
+ifneq ($(REVISION),base)
+$(TOP_BASE_FINAL): base-final-top ;
+endif
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_START)
 	mkdir -p $(TOP_RESULTS)
 	cmp -s $< $@ || cp $< $@
 

@@ -3,6 +3,11 @@
 # hung on different branches, and the derated skew between them cost about
 # 2,500 hold buffer chains at the scan inputs.
 
+if {[info exists ::env(KEEP_SCAN_CHAINS)] && $::env(KEEP_SCAN_CHAINS)} {
+  utl::info FLW 126 "scan chains kept from the start netlist"
+  return
+}
+
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 

@@ -20,6 +20,12 @@ if {$placed < $cells / 2} {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
+# A revision that starts from the base layout's netlist keeps its chains.
+if {[info exists ::env(KEEP_SCAN_CHAINS)] && $::env(KEEP_SCAN_CHAINS)} {
+  utl::info FLW 125 "scan chains kept from the start netlist"
+  return
+}
+
 # the clock port behind a clock pin, through the clock gates
 proc scb_top_clock_root {iterm} {
   set net [$iterm getNet]
