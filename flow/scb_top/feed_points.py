@@ -5,7 +5,7 @@ import argparse
 
 # bumps and the M9 straps under them, as pdn.tcl lays them
 BUMP_PITCH = 100.0
-FIRST_BUMP = {"VDD": 50.0, "VSS": 100.0}
+FIRST_BUMP = {"VDD": 31.0, "VSS": 81.0}
 BUMP_ROWS = (50.0, 150.0)
 STRAP_SHIFTS = (-6.0, 0.0, 6.0)
 POINT_SHIFTS = (-8.0, -4.0, 0.0, 4.0, 8.0)

@@ -20,21 +20,23 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP
 # straps over slices and spine, and the mesh that carries power alone
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
 
-# The package feeds the top on M9 alone, through bumps at y = 50 and 150 um,
-# VDD at x = 50 + 100k um and VSS at x = 100 + 100k um. Under each column of
-# bumps stand three M9 straps of one net, 2 um wide at a 6 um pitch, across
-# the 16 um bump. The deck allows no M9 or M8 wider than 2 um, so one strap
-# as wide as the bump fails M9.W.5. At a 3 um pitch the grid builder laid
-# only every other strap. M8 straps of each net pass under
-# both bump rows (VSS at 47 and 147 um, VDD at 53 and 153 um), so that a
-# bump's current reaches M8 at once. With 1.6 um straps on both layers the
-# drop was about 5%. A pair of straps is laid VSS first, so the M9 nets are
-# laid one at a time. flow/scb_top/feed_points.py writes the sign-off's feed
-# points on these straps.
+# The package feeds the top on M9 alone, through two rows of bumps at
+# y = 50 and 150 um, VDD at x = 31 + 100k um and VSS at x = 81 + 100k um, so
+# that the plan is its own mirror image with the nets swapped. Under each
+# column of bumps stand three M9 straps of one net, 2 um wide at a 6 um
+# pitch, across the 16 um bump. With VDD from x = 50 um and VSS from
+# x = 100 um, VSS had no column within 100 um of the west edge and dropped
+# 1.89% there against 1.25% for VDD. The deck allows no M9 or M8 wider than
+# 2 um (M9.W.5), and the grid builder drops an M9 strap that stands 2 um from
+# one of the other net, so the nets do not share a column. M8 straps of each
+# net pass under both bump rows (VSS at 47 and 147 um, VDD at 53 and 153 um),
+# so that a bump's current reaches M8 at once. A pair of straps is laid VSS
+# first, so the M9 nets are laid one at a time. flow/scb_top/feed_points.py
+# writes the sign-off's feed points on these straps.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.0 -pitch 12.5 -offset 22.0
 foreach shift {-6.0 0.0 6.0} {
-  add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 100.0 -offset [expr {50.0 + $shift}] -nets VDD
-  add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 100.0 -offset [expr {100.0 + $shift}] -nets VSS
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 100.0 -offset [expr {31.0 + $shift}] -nets VDD
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 100.0 -offset [expr {81.0 + $shift}] -nets VSS
 }
 
 add_pdn_connect -grid top -layers {M1 M2}

@@ -23,3 +23,13 @@ save_image -resolution 0.6 \
   -display_option {Instances/Physical/* false} \
   -display_option {Misc/Instances/Blockages false} \
   $::env(PICTURE)
+
+# the routed top: signal wires, the M9 straps and the slice outlines
+save_image -resolution 1.2 \
+  -display_option {Layers/* true} \
+  -display_option {Nets/Signal true} \
+  -display_option {Nets/Clock true} \
+  -display_option {Nets/Power true} \
+  -display_option {Nets/Ground true} \
+  -display_option {Instances/Physical/* false} \
+  $::env(PICTURE_FINAL)

@@ -122,6 +122,7 @@ $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp $(STAMPS)/top_final.sha
 	rm -f $(TOP_RESULTS)/6_*
 	$(ORFS_TOP) finish
 	TOP_LEFS=$(abspath $(TOP_SLICE_LEF)) ROUTED_DEF=$(TOP_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/scb_top$(REVISION_SUFFIX)_clock.png \
+	  PICTURE_FINAL=$(CURDIR)/runs/scb_top$(REVISION_SUFFIX)_final.png \
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scb_top/route_picture.tcl \
 	  > $(TOP_BUILD)/route_picture.log 2>&1
 	touch $@
