@@ -90,4 +90,9 @@ export ADDITIONAL_GDS = $(SCB_SLICE_GDS)
 ifneq ($(FLOW_VARIANT),base)
 export KEEP_SCAN_CHAINS = 1
 export SKIP_PIN_SWAP = 1
+
+# Built with 15 ps, the strip top missed hold by 6.1 ps at the fast corner
+# in the sign-off on five scan inputs that run straight into the slices
+# (scan_in[13] to u_slice6/scan_in[1]), where the flow had read +15 ps.
+export HOLD_SLACK_MARGIN = 30
 endif
