@@ -201,7 +201,8 @@ signoff-slice: $(SLICE_VIEWS)/views.stamp
 # after them, since the top's check of its levels reads the slice's run. The
 # own checks, the pin comparison and the hand-off views follow. Each step runs
 # even when an earlier one failed, and the target fails if any did.
-# SIGNOFF_FLAGS takes --release and --record.
+# SIGNOFF_FLAGS takes --release, which compares the figures with
+# runs/signoff.csv, or --record, which writes them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
 

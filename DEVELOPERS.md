@@ -36,9 +36,14 @@ The strip revision starts from the base revision's final netlists, so
 
 ## Sign-off
 
-`make signoff SIGNOFF_FLAGS="--release --record"` builds every layout of both
-revisions and runs the sign-off on all four configurations, then the own
-checks, the pin comparison and the hand-off views. A sign-off run of one
+`make signoff SIGNOFF_FLAGS=--release` builds every layout of both revisions
+and runs the sign-off on all four configurations, then the own checks, the
+pin comparison and the hand-off views. A release run compares its figures
+with `runs/signoff.csv`, and `--record` cannot go with `--release`: after a
+change that moves the figures, write them first with
+`signoff run signoff/NAME.toml --record --only placement,routing,power,slack,constrained,exceptions`
+(add `bench,size` for a configuration with no record yet), once the slice's
+own run has passed, since the top takes the slices' power from it. A sign-off run of one
 configuration alone, on layouts that are built, is
 `make [REVISION=strip] signoff-run-slice` or `signoff-run-top`. Give a run
 with `--only` its own `--out`, since a run empties its folder.
