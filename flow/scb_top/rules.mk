@@ -165,3 +165,10 @@ check-floorplan-top-bad:
 	grep -q "FAIL 1 rows reach into the keep-out under the slices" $(TOP_BUILD)/bad_floorplan.out
 	grep -q "FAIL pin ack_cum\[0\] is on the north edge" $(TOP_BUILD)/bad_floorplan.out
 	@echo "the check fails the bad top floorplan on each planted fault"
+
+# congestion at the end of global routing, read back from the final
+# global-route database (grt_recheck.tcl); prints the last congestion table
+.PHONY: grt-report-top
+grt-report-top: $(TOP_BUILD)/final.stamp
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scb_top/grt_recheck.tcl RUN_LOG_NAME_STEM=9_grt_recheck > /dev/null
+	sed -n '/Final congestion report/,/^Total /p' $(TOP_BUILD)/logs/asap7/scb_top/$(REVISION)/9_grt_recheck.log
