@@ -24,5 +24,7 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 021,scb_slice,signoff (strip),59.0,0.0,4.2,68,0,14269.8,570ac42
 022,scb_slice,signoff (release),39.1,0.0,8.3,14,0,14080.2,2cc6341
 023,scb_slice,signoff (release strip),51.4,0.0,7.8,12,0,14112.7,2cc6341
-024,scb_top,signoff (release; stopped in drc by a machine shutdown),106.5,0.0,13.0,2,0,4828.3,c7b3e29
+024,scb_top,signoff (release; stopped in drc by a machine shutdown),106.5,0.0,13.0,0,0,4828.3,c7b3e29
 025,scb_top,signoff (release strip; stopped in drc by a machine shutdown),135.5,0.0,6.9,2,0,5483.4,9079de0
+026,scb_slice,signoff (release),39.1,0.0,8.3,14,0,14080.2,5e86f90
+027,scb_slice,signoff (release strip),51.4,0.0,7.8,12,0,14112.7,5e86f90
