@@ -100,8 +100,9 @@ outcome column is filled in as the tests land.
        69 um of spine against 50 um planned.
      - The broadcast passes each point of the spine once, and the spine
        height is set from the track count at its busiest point.
-     - top global route
-     - open
+     - top placement report and global route, run 028
+     - 903 wires at the busiest point against 1,009 planned; the top routes
+       with no router violation (run 028)
    * - R10
      - medium
      - The merged outputs left mid-spine 800 um from the east pins. The
@@ -110,8 +111,9 @@ outcome column is filled in as the tests land.
      - The round-robin stays at mid-spine and the ``rtx_`` and ``pipe_``
        port registers sit at the east end, for a worst-case latency of
        14 cycles.
-     - top placement, ``+test=latency``
-     - 14 cycles measured, top timing open
+     - top placement, ``+test=latency``, top sign-off
+     - 14 cycles measured; the routed top meets setup at the slow corner in
+       both revisions (runs 028 and 029)
    * - R11
      - medium
      - At ``RANGES`` = 12 a slice holds eight SRAMs (11,236 um2 and 134 um of

@@ -337,7 +337,9 @@ the level.
      - size and sha256 of every file
 
 The slice's LEF and Liberty views are the same files as those in
-``build/scb_slice/views``, which the top's flow reads. The top's views are
+``build/scb_slice/views``, which the top's flow reads. The top's abstract
+carries its M9 straps as shapes of its supply pins, since the package's bumps
+land on them. The top's views are
 timed with the slice's views of the same hand-off. The SPEF files are the
 final stage's extraction with the platform's rules. Those rules hold one
 process corner, so the three files of a level are equal, and they are the

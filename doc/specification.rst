@@ -807,8 +807,11 @@ connection, and the connections from M6 to M7 and from M8 to M9 must use a cut
 pitch that the DRC deck accepts.
 
 The top is fed only at points on M9, not over every strap. Each net has 24
-bumps of 16 um, VDD at x = 50 + 100k um and VSS at x = 100 + 100k um, both
-at y = 50 and 150 um. Under each column of bumps stand three M9 straps of
+bumps of 16 um, VDD at x = 31 + 100k um and VSS at x = 81 + 100k um, both
+at y = 50 and 150 um, so that the plan is its own mirror image with the nets
+swapped and neither net lacks a column near one end of the die. With VSS
+columns from x = 100 um, the VSS drop at the west end was half as large
+again as the VDD drop. Under each column of bumps stand three M9 straps of
 its net, 2 um wide at a 6 um pitch, because the DRC deck allows no M8 or M9
 wider than 2 um. Each bump is modelled by five points on each of the three
 straps under it. M8 straps are 2 um wide at a 12.5 um pitch under the bump
