@@ -3,8 +3,11 @@
 
 Run 022 was the first release run of this slice; the tops' runs that went
 with it were stopped in ``drc`` when the machine was shut down, so the
-release was run again as one set: runs 026 to 029, all on layouts built at
-5e86f90 in one fresh clone with ``build/`` a link to a new, empty folder.
+release was run again as one set: runs 026 and 027 and the two tops, all
+on layouts built at 5e86f90 in one fresh clone with ``build/`` a link to a
+new, empty folder. The two top runs were stopped in ``drc`` in the same way
+and have no record; the release was run once more as runs 028 to 031
+(run 028).
 ``make REVISION=base views-slice`` built the slice in 3 minutes on four
 threads; its DEF has the sha256 6f6c9656bc6e2c29..., the same as runs 018
 and 022. ``make REVISION=base SIGNOFF_FLAGS=--release SIGNOFF_CORES=6

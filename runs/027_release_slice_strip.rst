@@ -1,7 +1,7 @@
 027 Release run, slice, strip revision
 ======================================
 
-The strip slice of the release set (runs 026 to 029), built at 5e86f90 in
+The strip slice of the release set that began with run 026, built at 5e86f90 in
 the same fresh clone by ``make REVISION=strip views-slice`` (3 minutes on
 four threads) from the base slice's final netlist; its DEF has the sha256
 54ae0a78d0efef3a.... ``make REVISION=strip SIGNOFF_FLAGS=--release

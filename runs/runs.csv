@@ -28,3 +28,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 025,scb_top,signoff (release strip; stopped in drc by a machine shutdown),135.5,0.0,6.9,2,0,5483.4,9079de0
 026,scb_slice,signoff (release),39.1,0.0,8.3,14,0,14080.2,5e86f90
 027,scb_slice,signoff (release strip),51.4,0.0,7.8,12,0,14112.7,5e86f90
+028,scb_slice,signoff (release),39.1,0.0,8.3,14,0,14080.2,105cad2
+029,scb_slice,signoff (release strip),51.4,0.0,7.8,12,0,14112.7,105cad2
