@@ -100,9 +100,9 @@ outcome column is filled in as the tests land.
        69 um of spine against 50 um planned.
      - The broadcast passes each point of the spine once, and the spine
        height is set from the track count at its busiest point.
-     - top placement report and global route, run 028
+     - top placement report and global route, run 030
      - 903 wires at the busiest point against 1,009 planned; the top routes
-       with no router violation (run 028)
+       with no router violation (run 030)
    * - R10
      - medium
      - The merged outputs left mid-spine 800 um from the east pins. The
@@ -113,7 +113,7 @@ outcome column is filled in as the tests land.
        14 cycles.
      - top placement, ``+test=latency``, top sign-off
      - 14 cycles measured; the routed top meets setup at the slow corner in
-       both revisions (runs 028 and 029)
+       both revisions (runs 030 and 031)
    * - R11
      - medium
      - At ``RANGES`` = 12 a slice holds eight SRAMs (11,236 um2 and 134 um of

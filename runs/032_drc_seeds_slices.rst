@@ -52,4 +52,5 @@ checks out), with ``drc`` its one check. The first window's GDS differs
 (md5) between the default draw and each seed, so each seed checked another
 set of windows; how many windows the three draws share was not counted.
 Together with the default draw of runs 028 and 029, each slice layout passed
-three draws. The tops were not drawn again ({TOPWIN}).
+three draws. The tops' layouts have 2,928 (base) and 2,806 (strip)
+windows, of which each whole run checked 586 and 562 (runs 030 and 031).

@@ -30,3 +30,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 027,scb_slice,signoff (release strip),51.4,0.0,7.8,12,0,14112.7,5e86f90
 028,scb_slice,signoff (release),39.1,0.0,8.3,14,0,14080.2,105cad2
 029,scb_slice,signoff (release strip),51.4,0.0,7.8,12,0,14112.7,105cad2
+030,scb_top,signoff (release),106.5,0.0,13.0,0,0,4828.3,105cad2
+031,scb_top,signoff (release strip),135.5,0.0,6.9,2,0,5483.4,105cad2

@@ -7,83 +7,118 @@ and transmit events from the scheduler, and returns retransmit requests and
 pipe updates. The top level `scb_top` places one hardened partition,
 `scb_slice` (256 scoreboards, five 256x128 SRAMs at `RANGES` = 6), eight times.
 
-![The placed top: eight slices along the north edge, the spine along the south edge](runs/scb_top_place.png)
+![The routed top of the base revision: eight slices along the north edge, the spine along the south edge](runs/scb_top_final.png)
 
-The design is not signed off. The slice of the base revision is signed off:
-its whole run on the 52% outline says `SIGNOFF PASS` (run 018). The top's
-whole run (run 020) passed 28 checks, DRC, LVS, gate-level runs, mutants and
-`levels` among them, and failed one: its IR check stopped because two of the
-five M9 straps per bump column that the feed points named had not been laid.
-With the feed points on the three laid straps, the IR check passes on the same
-layout (1.25% VDD, 1.89% VSS against 2%), and the item stands in
-`signoff/pending` until a whole run shows it. The RTL is frozen at 9fa5317.
-In the strip revision the slice is signed off too (run 021, `SIGNOFF PASS`),
-and the top is routed and passes the own checks but has had no whole run.
+**Release 1.0, signed off in both revisions at 105cad2.** In a fresh clone
+of that commit, with `build/` a link to a new, empty folder, `make signoff
+SIGNOFF_FLAGS=--release` ran as one command in three hours and ended with
+exit 0: the sign-off command says `SIGNOFF PASS` with `--release` for all four
+configurations, `scb_slice`, `scb_slice_strip`, `scb_top` and
+`scb_top_strip` (runs 028 to 031), and the own checks (204 lines, none
+failed), the pin comparison of the two revisions, the stacked IR drop and
+the read-back of the hand-off views passed on the same layouts.
+`signoff/pending` is empty. What stays open is listed under Open below:
+sampled DRC, two global-route edges over capacity in the strip top that the
+detailed router resolves, the strip top's larger hold margin, one surviving
+slice mutant, the unbalanced scan chain 16, and the figures that are
+estimates. Release notes: `doc/release_notes.rst`; hand-off notes for the
+chip's top level: `doc/handoff.rst`. The tag `v1.0` marks the commit of the
+release records.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| ACKs accepted per 100 cycles, spread over the slices | at least 99 | 100 | sign-off bench, run 018 |
-| operations per 100 cycles, one slice saturated | at least 49.5 | 49.6 | sign-off bench, run 018 |
-| ACK port to retransmit request, no contention | at most 15 cycles | 14 | sign-off bench, run 018 |
-| slice setup and hold, routed, OCV | at least 0 | +39.1 ps SS, +8.3 ps FF (base), +59.0 ps SS, +4.2 ps FF (strip) | sign-off, runs 018 and 021 |
-| slice static IR drop | at most 1% | 0.50% VDD, 0.37% VSS | sign-off, run 018 |
-| slice DRC and LVS | clean | clean | sign-off, run 018 |
-| slice utilization, base | 52% | 51.55% routed | own check, run 016 |
-| slice utilization, strip | 56% | 56.27% routed | own check, run 017 |
-| top setup and hold, routed, sign-off, base | at least 0 | +108.6 ps SS, +10.3 ps FF | sign-off, run 020 |
-| top setup and hold, routed, sign-off groups, strip | at least 0 | +80.7 ps SS, +8.1 ps FF (before the M9 change) | sign-off `--only`, run 017 |
-| top gate-level runs, LVS, routing, base | pass | all pass | sign-off, run 020 |
-| top static IR drop, base | at most 2% | 1.25% VDD, 1.89% VSS (`--only ir`; the whole run stopped, see pending) | sign-off `--only`, run 020 |
-| top DRC, base | no class beyond a stock block's | none beyond the stock rules, on 586 of 2,928 windows | sign-off, run 020 |
-| flat setup and hold across the hierarchy, routed, base | at least 0 | +30.4 ps SS, +7.8 ps FF | own check, run 020 |
-| flat setup and hold across the hierarchy, routed, strip | at least 0 | +48.8 ps SS, +8.5 ps FF | own check, run 020 |
-| top channels between slices | at most 12 um | 1.296 um | own check, runs 016 and 017 |
-| SLVT share of cells, base | at most 32% | 4.84% slice, 11.15% top | own check, run 020 |
-| clock skew, port registers, base | 5% of the period | 19.3 and 12.5 ps slice, 37.6 and 20.5 ps top | own check, run 020 |
-| slice cells at synthesis | 54,000 planned (locked) | 38,248 | run 002 |
-| mutants caught, slice and top | 85% and 70% | 29 of 30, 19 of 20 (slice, run 018); 30 of 30, 20 of 20 (top, run 020) | sign-off |
-| line and branch coverage | 90% | 99.2%, 98.5% | testbench, 4fa3846 |
+Figures are those of the release runs 028 to 031 and of the own checks on the
+same layouts, all built from 105cad2 in one fresh clone (run records in
+`runs/`). A figure marked * is an estimate: it rests on the SRAM's
+typical-only timing view and fixed power, or, at the top, on the slice's
+abstract and Liberty views (see Estimates below).
+
+| target | limit | `base` | `strip` | run |
+|---|---|---|---|---|
+| ACKs accepted per 100 cycles, spread over the slices | at least 99 | 100 | 100 | sign-off bench, 028 to 031 |
+| operations per 100 cycles, one slice saturated | at least 49.5 | 49.6 | 49.6 | sign-off bench, 028 to 031 |
+| ACK port to retransmit request, no contention | at most 15 cycles | 14 | 14 | sign-off bench, 028 to 031 |
+| slice setup (SS) and hold (FF), routed, OCV | at least 0 | +39.1 ps, +8.3 ps * | +51.4 ps, +7.8 ps * | sign-off, 028 and 029 |
+| top setup (SS) and hold (FF), routed, OCV | at least 0 | +106.5 ps, +13.0 ps * | +135.5 ps, +6.9 ps * | sign-off, 030 and 031 |
+| flat setup (SS) and hold (FF) across the hierarchy, `func` | at least 0 | +30.4 ps, +7.8 ps * | +40.6 ps, +7.7 ps * | own check, release clone |
+| slice static IR drop, VDD and VSS | at most 1% | 0.495%, 0.370% * | 0.484%, 0.350% * | sign-off, 028 and 029 |
+| top static IR drop, VDD and VSS | at most 2% | 1.219%, 1.140% * | 1.225%, 1.139% * | sign-off, 030 and 031 |
+| top and slice drop added, worst slice, VDD and VSS | at most 3% | 1.715%, 1.509% * | 1.709%, 1.489% * | `make check-ir-stack` on 028 to 031 |
+| power on the sign-off workload, TT, slice and top with its slices | none set | 30.49 mW, 252.4 mW * | 30.47 mW, 252.3 mW * | sign-off, 028 to 031 |
+| DRC, LVS and routing | clean (DRC: no class beyond a stock block's) | clean | clean | sign-off, 028 to 031 |
+| DRC windows checked, slice and top (a draw; see Open) | none set | 57 of 285, 586 of 2,928 | 54 of 270, 562 of 2,806 | sign-off, 028 to 031 |
+| die area, slice (goal) | at most 27,522.4 and 25,539.2 um2 | 27,522.4 um2 | 25,539.1 um2 | sign-off, 028 and 029 |
+| die area, top (goal) | at most 289,877.3 and 273,845.7 um2 | 289,877 um2 | 273,846 um2 | sign-off, 030 and 031 |
+| slice utilization, routed | 52% and 56% | 51.55% | 55.66% | own check, release clone |
+| top channels between slices | at most 12 um | 1.296 um | 1.296 um | own check, release clone |
+| SLVT share of cells, slice and top | at most 32% | 4.84%, 10.79% | 4.71%, 9.72% | own check, release clone |
+| clock skew at the registers, slice and top | at most 62.5 ps (5%) | 19.3 ps, 37.1 ps | 17.9 ps, 31.1 ps | own check, release clone |
+| pins moved from base to strip, slice (536) and top (608) | none | | none | `make check-pins`, release clone |
+| mutants caught, slice (all, control) | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off, 028 and 029 |
+| mutants caught, top (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off, 030 and 031 |
+| line and branch coverage, top bench | 90% | 99.2%, 98.5% | 99.2%, 98.5% | sign-off, 030 and 031 |
+| slice cells at synthesis | 54,000 planned (locked) | 38,248 | 38,248 | sign-off, 028 |
+
+The power of the workload has no limit in the requirements; it is given for
+the chip's budget.
 
 ## Layout
 
 Both revisions are built from one netlist. `make` builds `base`, and
 `make REVISION=strip` builds `strip` in folders of its own, with the sign-off
 configurations `signoff/scb_slice_strip.toml` and `signoff/scb_top_strip.toml`.
+The strip revision starts from the base revision's final netlists, and its
+sign-off judges that it changes no logic and no pin (`[frozen]`).
 
-| level | `base` | `strip` | cells, `base` |
+| level | `base` | `strip` | standard cells, `base` and `strip` |
 |---|---|---|---|
-| `scb_slice` | 149.904 x 183.600 um (680 rows) | 149.904 x 170.370 um (631 rows) | 50,859 routed |
-| `scb_top` | 1,211.76 x 239.22 um | 1,211.76 x 225.99 um | 34,475 of its own, routed |
+| `scb_slice` | 149.904 x 183.600 um (680 rows) | 149.904 x 170.370 um (631 rows) | 50,859 and 51,603 routed |
+| `scb_top` | 1,211.76 x 239.22 um | 1,211.76 x 225.99 um | 34,484 and 42,687 of its own, routed |
 
 Each slice holds five SRAMs along its north edge and has all its pins on the
-south edge. The top's spine is 55.62 um (206 rows) in both revisions.
-
-![The routed slice, base](runs/scb_slice_final.png)
+south edge. The top's spine is 55.62 um (206 rows) in both revisions. The
+other pictures (the routed strip top, the slices, placement and clock tree)
+are in `runs/`.
 
 ## Open
 
-- The top's IR check needs a whole run with the corrected feed points to
-  show `SIGNOFF PASS` (pending row `scb_top:ir`). VSS drops 1.89% against
-  the 2% limit, so the margin is small.
-- The strip top needs its whole sign-off run. Its sign-off groups were last
-  run before the M9 change (run 017); the own checks were run after it
-  (run 020).
-- `make signoff` has not been run end to end from a clean checkout. Its steps
-  were run one at a time in the working tree (runs 016 to 020).
-- The top's global route ends with two gcell edges over in base and none in
-  strip; the router clears them (run 020).
-- The sign-off DRC checks a fifth of the die's 10 um windows, a draw that
-  `--seed` changes. The window files hold markers of M5.W.5, M4.W.5,
-  GCUT.AUX.1 and other rules that the deck did not count; the M5.W.5 markers
-  looked at lie on a window's clip line (run 020).
-- The slice-level mutant draw left one survivor in run 018, range SRAM 0
-  enabled on idle cycles. It rewrites only words at or above `range_count`,
-  which nothing reads, and is listed as a weakness of the mutant check, not
-  of the bench. The other survivor named earlier, a debug read that writes
-  back the state it just read, changes no output for the same kind of
-  reason.
+- The sign-off DRC checks a fifth of each die's 10 um windows, a draw that
+  `--seed` changes. Each slice passed two further draws (seeds 1 and 2,
+  run 032); each top was checked on the one draw of its whole run (586
+  of 2,928 and 562 of 2,806 windows), where the deck takes about an hour on
+  seven cores. Markers of the rules that stock blocks break too are not
+  judged.
+- The strip top's global route ends with two M4 gcell edges one track over
+  the adjusted capacity, beside the register port in the spine's middle;
+  the detailed router ends with no violation. The base top's ends with none
+  (`make grt-report-top`; the stage's report files hold the markers of the
+  route before hold repair, which earlier records took as final).
+- The strip top repairs hold with 30 ps kept over the limit, the base top
+  with 15 ps: built with 15 ps, the strip top missed hold by 6.1 ps at the
+  fast corner in the sign-off on five scan inputs that run straight into
+  the slices, where the flow had read +15 ps. On the final strip top the
+  two part on the slices' clock: the sign-off's extraction makes the long
+  wires of the slices' clock spine slower than the flow's final report does,
+  and the slices' clock arrives 19 ps later at the fast corner
+  (`doc/handoff.rst`); why was not traced further.
+- One slice mutant survives each draw: range SRAM 0 enabled on idle cycles.
+  It rewrites only words at or above `range_count`, which nothing reads, and
+  is listed as a weakness of the mutant check, not of the bench. The control
+  draw's survivor, a debug read that writes back the state it just read,
+  changes no output for the same kind of reason.
+- Scan chain 16 holds every `clk` register of the top (6,140 flops), nearly
+  twice a slice chain (3,461), and sets the shift time.
+
+## Estimates
+
+The SRAM (`fakeram_256x128`) has a typical timing view alone, which every
+corner uses with a derate, and its power is fixed at the 3 mW that the
+specification gives; every timing, power and IR figure of a level that holds
+SRAMs rests on it. At the top the slices are timed with their Liberty views,
+placed as their abstracts, and count in the power and IR analysis with the
+power of their own runs. Activity comes from a run without cell delays, so
+glitch power is left out. The flat timing across the hierarchy reads both
+netlists with their extraction, but with the same SRAM view.
 
 ## Tests
 
@@ -92,17 +127,19 @@ south edge. The top's spine is 55.62 um (206 rows) in both revisions.
 on the slice with `--only lock,design,bench`, synthesis and the flow through
 placement of the slice in both revisions with its floorplan, placement and
 constraint checks, the equivalence check of each placed slice netlist against
-the RTL, `signoff run --early` on both levels, and the project's own checks
-with their bad inputs. A clean run took 43 minutes (10 passed, 0 failed).
-`make model` runs the Murphi models outside CI.
+the RTL, `signoff run --early` on both levels, the pin comparison of the two
+placed slices, and the project's own checks on the placed slices and with
+their bad inputs. CI builds no routed layout, so the pin comparison of the
+final layouts runs in `make signoff`. A clean run on 105cad2, with an empty
+HOME and beside the release build, took 16 minutes (10 passed, 0 failed). `make model` runs the Murphi
+models outside CI.
 
-`make checks CHECK_SLICE_STAGE=final CHECK_TOP_STAGE=final` runs the own
-checks (scan shift, reset on RTL and netlists, utilization, channel width,
-SLVT share, clock skew, flat timing) on the routed layouts, and
-`make signoff` builds every level from the sources and runs the sign-off
-command and those checks; add `REVISION=strip` for the strip revision. The
-utilization target applies to the routed slice only, so CI leaves it to the
-floorplan check, which holds the placed slice to the outline's estimate.
+`make signoff SIGNOFF_FLAGS=--release` builds every layout of both revisions
+from the sources, runs the sign-off command on all four configurations, then
+the own checks (scan shift, reset on RTL and netlists, utilization, channel
+width, SLVT share, clock skew, flat timing), the pin comparison, the stacked
+IR drop and the hand-off views (`make handoff`, see `doc/handoff.rst`).
+DEVELOPERS.md describes the build folder and how a release is run.
 
 ## Tools
 
@@ -118,4 +155,7 @@ listed in [tools/README.rst](tools/README.rst).
 - `doc/interface.rst`: ports, registers, collisions and resets
 - `doc/integration.rst`: what the top sees of the slice, and the own checks
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/`: the run table and a record of each run that decided something
+- `doc/handoff.rst`: hand-off notes for the chip's top level, and the open items
+- `doc/release_notes.rst`: release 1.0, its runs and what is open
+- `runs/`: the run table, a record of each run that decided something, and
+  `runs/signoff.csv`, the figures that `--release` compares
