@@ -131,8 +131,11 @@ the RTL, `signoff run --early` on both levels, the pin comparison of the two
 placed slices, and the project's own checks on the placed slices and with
 their bad inputs. CI builds no routed layout, so the pin comparison of the
 final layouts runs in `make signoff`. A clean run on 105cad2, with an empty
-HOME and beside the release build, took 16 minutes (10 passed, 0 failed). `make model` runs the Murphi
-models outside CI.
+HOME and beside the release build, took 16 minutes (10 passed, 0 failed); its
+three lanes run side by side, and the longest step, the top's bench, coverage
+and mutants at ten jobs, took 16 of them, with the layout lane (12
+minutes) and the slice bench lane (9 minutes) beside it. `make model` runs the
+Murphi models outside CI.
 
 `make signoff SIGNOFF_FLAGS=--release` builds every layout of both revisions
 from the sources, runs the sign-off command on all four configurations, then
