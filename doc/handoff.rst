@@ -530,10 +530,13 @@ The hold margin of the tops differs between the revisions.
   The rest is the slices' clock: it reaches ``u_slice3/clk`` at 206.9 ps in
   the flow and at 226.3 ps in the sign-off, and 16.8 ps of the 19.4 ps lie
   in the wires of the long clock spine from ``clkbuf_slice_root`` to
-  ``clkbuf_slice_3``, each of which the sign-off's extraction makes 16 to
-  35% slower. Why the flow's fast corner reads these wires faster was not
-  traced further. The same spine feeds the slices in the base top, whose
-  worst hold path does not end at a slice.
+  ``clkbuf_slice_3``, whose delay is 16 to 35% larger in the sign-off's
+  timing. On these nets the sign-off's extraction (``FF.spef``) has up to
+  12% more capacitance than the flow's (``6_final.spef``) and the same
+  resistance within 1%, which accounts for part of the gap; the SDC's
+  derates stand in the flow's final SDC too. The rest was not traced
+  further. The same spine feeds the slices in the base top, whose worst hold
+  path does not end at a slice.
 
 The scan chains are not balanced.
   Chain 16 holds every ``clk`` register of the top and is nearly twice as

@@ -97,10 +97,11 @@ are in `runs/`.
   with 15 ps: built with 15 ps, the strip top missed hold by 6.1 ps at the
   fast corner in the sign-off on five scan inputs that run straight into
   the slices, where the flow had read +15 ps. On the final strip top the
-  two part on the slices' clock: the sign-off's extraction makes the long
-  wires of the slices' clock spine slower than the flow's final report does,
-  and the slices' clock arrives 19 ps later at the fast corner
-  (`doc/handoff.rst`); why was not traced further.
+  two part on the slices' clock: the sign-off gives the long wires of the
+  slices' clock spine 16 to 35% more delay than the flow's final report,
+  up to 12% of it from more capacitance in its extraction, and the slices'
+  clock arrives 19 ps later at the fast corner (`doc/handoff.rst`); the
+  rest of the difference was not traced further.
 - One slice mutant survives each draw: range SRAM 0 enabled on idle cycles.
   It rewrites only words at or above `range_count`, which nothing reads, and
   is listed as a weakness of the mutant check, not of the bench. The control
