@@ -12,9 +12,11 @@ the power grid.
 
 The function, the ports and the registers are given in the specification and
 the interface description. These notes give what the chip's top level needs
-to build, place, connect, clock, power, test and reset the block. The block
-is not signed off, and the items that are still open are listed under Open
-items and weaknesses. Every figure measured on a layout or in a sign-off run
+to build, place, connect, clock, power, test and reset the block. Both
+levels are signed off in both revisions, release 1.0 at 105cad2: the
+sign-off command said SIGNOFF PASS with ``--release`` in runs 028 to 031
+(release notes). The items that stay open are listed under Open items and
+weaknesses. Every figure measured on a layout or in a sign-off run
 is kept in the table Figures at the end, and the text refers to it.
 
 Building
