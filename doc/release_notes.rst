@@ -34,7 +34,8 @@ Every layout came out byte for byte as the builds from 5e86f90 on which the
 figures in ``runs/signoff.csv`` were recorded (commits since then change no
 input of any layout), and each run's ``record`` check compared its main
 figures with that file. Beside the slices' runs, ``signoff run --only drc``
-drew two more seeds on each slice layout (run 032).
+drew two more seeds on each slice layout (run 032), and, after the
+target had ended, one more on each top layout (run 033).
 
 Verdicts
 ~~~~~~~~
@@ -97,8 +98,8 @@ Each is given with its reason in the hand-off notes (Open items and
 weaknesses):
 
 - The DRC is a draw of a fifth of each die's windows. Each slice also passed
-  seeds 1 and 2 (run 032); the tops were checked on the one draw of
-  their whole runs.
+  seeds 1 and 2 (run 032), and each top seed 1 (run 033); a second seed
+  was not run on the tops.
 - The strip top's global route ends with two M4 gcell edges one track over
   the adjusted capacity; the base top's ends with none. The detailed router
   ends with no violation in both.
