@@ -135,7 +135,9 @@ final layouts runs in `make signoff`. A clean run on 105cad2, with an empty
 HOME and beside the release build, took 16 minutes (10 passed, 0 failed); its
 three lanes run side by side, and the longest step, the top's bench, coverage
 and mutants at ten jobs, took 16 of them, with the layout lane (12
-minutes) and the slice bench lane (9 minutes) beside it. `make model` runs the
+minutes) and the slice bench lane (9 minutes) beside it. On d500290
+(105cad2 with records and documents added), it took 12 minutes on an
+idle machine (10 passed, 0 failed). `make model` runs the
 Murphi models outside CI.
 
 `make signoff SIGNOFF_FLAGS=--release` builds every layout of both revisions
