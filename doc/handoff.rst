@@ -489,24 +489,32 @@ A slice mutant survives in each draw.
   debug read that writes back the state it has just read, changes no output
   for the same kind of reason.
 
-The strip top's global route ends over capacity.
-  In base the top's global route ends with no gcell edge over the adjusted
-  capacity: the last incremental route after hold repair stores no
-  congestion marker, and a route of the final global-route database read
-  back (``5_1_grt.odb``, ``make grt-report-top``) reports none on any layer. The two markers that the
-  congestion report files still hold come from the route after the design
-  repair, before hold repair; earlier records counted them as the final
-  state. The strip top ends with two M4 edges one track over, at
-  x = 558.6 and 564.3 um, y = 42.8 to 45.6 um, in the spine's middle beside
-  the register port, where the spine's through wires on M4 meet the local
-  wiring of the admission logic and the register block. Every such edge
-  still has free tracks, and the detailed router ends with no violation.
-  Cell padding of two sites and an M5 grid at twice the pitch were tried on
-  earlier trial builds and only moved the spot or added edges, as judged by
-  the congestion report files, which hold the route before hold repair, so
-  those trials are not conclusive. A trial strip top
-  with the base's hold margin of 15 ps ended with one edge over, so the
-  extra hold buffers are not its whole cause.
+The tops' global routes end over capacity.
+  In strip the top's final global route ends with two M4 edges one track
+  over the adjusted capacity, at x = 558.6 and 564.3 um, y = 42.8 to
+  45.6 um, in the spine's middle beside the register port; the router's
+  table and its congestion report file agree. In base the table of a route
+  of the final global-route database read back (``5_1_grt.odb``, ``make
+  grt-report-top``) counts no edge on any layer, but the congestion report
+  file that the same route writes holds two markers, at x = 550.6 and
+  631.6 um, y = 41.0 and 42.8 um (capacity 24, usage 25 over the horizontal
+  layers), the same two in every report file of the stage from the route
+  after design repair onwards. Earlier records said that only the route
+  before hold repair held them, which was wrong; the router's output does
+  not say why the two counts differ. Every marked edge of the final routes
+  and of routes from scratch (eight in four routes, run 034, ``make
+  grt-edges-top``) lies in the spine's upper band, where the long repeated
+  wires to the slices run on M4, and has one of the spine's M5 straps in its
+  gcells with one or two of the rails' via stacks to M5, whose M4 landings
+  take horizontal tracks. That points at the straps' via stacks as part of
+  the cause; no layout without them was built to test it. Cell padding of
+  two sites and an M5 grid at twice the pitch were tried on earlier trial
+  builds and only moved the spot or added edges, as judged by the congestion
+  report files; a trial strip top with the base's hold margin of 15 ps
+  ended with one edge over. A route from scratch with 100 or 300 congestion
+  iterations left the strip top's three edges as they were. Every marked
+  edge still has free tracks, and the detailed router ends with no violation
+  on both tops.
 
 Some figures are estimates.
   The SRAM (``fakeram_256x128``) has a typical timing view alone, which every
@@ -631,9 +639,10 @@ the own checks on the same layouts (release clone, see the run records).
      - from edge 3
      - own check, release clone
    * - top global route, gcell edges over the adjusted capacity at its end
-     - none
-     - 2, one track each
-     - ``5_1_grt.log`` and a route of ``5_1_grt.odb`` read back, release clone
+     - none in the router's table, 2 markers in its report file
+     - 2, one track each, in the table and in the file
+     - ``5_1_grt.log`` and a route of ``5_1_grt.odb`` read back, release
+       clone; run 034
    * - DRC windows checked, slice and top, in the default draw
      - 57 of 285, 586 of 2,928
      - 54 of 270, 562 of 2,806

@@ -101,8 +101,9 @@ weaknesses):
   seeds 1 and 2 (run 032), and each top seed 1 (run 033); a second seed
   was not run on the tops.
 - The strip top's global route ends with two M4 gcell edges one track over
-  the adjusted capacity; the base top's ends with none. The detailed router
-  ends with no violation in both.
+  the adjusted capacity. The base top's ends with none in the router's
+  table, but with two markers in its congestion report file (run 034). The
+  detailed router ends with no violation in both.
 - The strip top repairs hold with a 30 ps margin, the base top with 15 ps.
 - One slice mutant survives each draw, and the figures that rest on the
   SRAM's typical-only view, its fixed power, or the slice's views at the top

@@ -172,3 +172,11 @@ check-floorplan-top-bad:
 grt-report-top: $(TOP_BUILD)/final.stamp
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scb_top/grt_recheck.tcl RUN_LOG_NAME_STEM=9_grt_recheck > /dev/null
 	sed -n '/Final congestion report/,/^Total /p' $(TOP_BUILD)/logs/asap7/scb_top/$(REVISION)/9_grt_recheck.log
+
+# the supply straps, via stacks and cells at each gcell edge that the top's
+# final global route, or a route from scratch, leaves over capacity
+# (grt_edges.tcl)
+.PHONY: grt-edges-top
+grt-edges-top: $(TOP_BUILD)/final.stamp
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scb_top/grt_edges.tcl RUN_LOG_NAME_STEM=9_grt_edges > /dev/null
+	grep -E '^(EDGE|SUMMARY|  straps|  M4|  cells)' $(TOP_BUILD)/logs/asap7/scb_top/$(REVISION)/9_grt_edges.log
