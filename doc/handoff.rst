@@ -476,10 +476,10 @@ The DRC is sampled.
   ``--only drc`` and seeds 1 and 2, each with its own ``--out``, passed as
   well (run 032), so that three draws of 57 (base) and 54 (strip) windows
   each were checked. Each top layout passed the draw of its whole run (586
-  of 2,928 windows in base, 562 of 2,806 in strip) and a run with seed 1
-  (run 033), but no second seed, since a top's draw takes about 80 minutes
-  on seven cores. Markers of the rules that stock blocks break too are not
-  judged.
+  of 2,928 windows in base, 562 of 2,806 in strip) and runs with seed 1
+  (run 033) and seed 2 (run 035). How many windows the draws share was not
+  counted, and windows outside every draw were not checked. Markers of the
+  rules that stock blocks break too are not judged.
 
 A slice mutant survives in each draw.
   The mutant that keeps range SRAM 0 enabled on idle cycles is not caught
@@ -647,7 +647,7 @@ the own checks on the same layouts (release clone, see the run records).
      - 57 of 285, 586 of 2,928
      - 54 of 270, 562 of 2,806
      - 028 to 031; further draws passed: slice seeds 1 and 2 (032), top
-       seed 1 (033)
+       seeds 1 and 2 (033, 035)
    * - mutants caught, slice, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20

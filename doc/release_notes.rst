@@ -35,7 +35,8 @@ figures in ``runs/signoff.csv`` were recorded (commits since then change no
 input of any layout), and each run's ``record`` check compared its main
 figures with that file. Beside the slices' runs, ``signoff run --only drc``
 drew two more seeds on each slice layout (run 032), and, after the
-target had ended, one more on each top layout (run 033).
+target had ended, two more on each top layout (runs 033 and 035, the second
+in a later session on the same files).
 
 Verdicts
 ~~~~~~~~
@@ -98,8 +99,7 @@ Each is given with its reason in the hand-off notes (Open items and
 weaknesses):
 
 - The DRC is a draw of a fifth of each die's windows. Each slice also passed
-  seeds 1 and 2 (run 032), and each top seed 1 (run 033); a second seed
-  was not run on the tops.
+  seeds 1 and 2 (run 032), and each top seeds 1 and 2 (runs 033 and 035).
 - The strip top's global route ends with two M4 gcell edges one track over
   the adjusted capacity. The base top's ends with none in the router's
   table, but with two markers in its congestion report file (run 034). The

@@ -40,3 +40,6 @@ share was not counted. Each top layout has therefore passed two draws, the
 default one of its whole run and seed 1. A second seed was not run on the
 tops: at about 80 minutes a run, it did not fit in the time left for the
 release.
+
+Seed 2 was run on both top layouts in a later session (run 035): both
+passed.

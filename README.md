@@ -46,7 +46,7 @@ abstract and Liberty views (see Estimates below).
 | top and slice drop added, worst slice, VDD and VSS | at most 3% | 1.715%, 1.509% * | 1.709%, 1.489% * | `make check-ir-stack` on 028 to 031 |
 | power on the sign-off workload, TT, slice and top with its slices | none set | 30.49 mW, 252.4 mW * | 30.47 mW, 252.3 mW * | sign-off, 028 to 031 |
 | DRC, LVS and routing | clean (DRC: no class beyond a stock block's) | clean | clean | sign-off, 028 to 031 |
-| DRC windows checked, slice and top (a draw; see Open) | none set | 57 of 285, 586 of 2,928 | 54 of 270, 562 of 2,806 | sign-off, 028 to 031; further draws passed: seeds 1 and 2 of each slice (032), seed 1 of each top (033) |
+| DRC windows checked, slice and top (a draw; see Open) | none set | 57 of 285, 586 of 2,928 | 54 of 270, 562 of 2,806 | sign-off, 028 to 031; further draws passed: seeds 1 and 2 of each slice (032) and of each top (033, 035) |
 | die area, slice (goal) | at most 27,522.4 and 25,539.2 um2 | 27,522.4 um2 | 25,539.1 um2 | sign-off, 028 and 029 |
 | die area, top (goal) | at most 289,877.3 and 273,845.7 um2 | 289,877 um2 | 273,846 um2 | sign-off, 030 and 031 |
 | slice utilization, routed | 52% and 56% | 51.55% | 55.66% | own check, release clone |
@@ -84,10 +84,10 @@ are in `runs/`.
 
 - The sign-off DRC checks a fifth of each die's 10 um windows, a draw that
   `--seed` changes. Each slice passed two further draws (seeds 1 and 2,
-  run 032); each top passed the draw of its whole run (586 of 2,928 and
-  562 of 2,806 windows) and one further draw (seed 1, run 033), but not a
-  second, since a top's draw takes about 80 minutes on seven cores. Markers of the rules that stock blocks break too are not
-  judged.
+  run 032), and each top two further draws besides that of its whole run
+  (586 of 2,928 and 562 of 2,806 windows): seed 1 (run 033) and seed 2
+  (run 035). How many windows the draws share was not counted. Markers of
+  the rules that stock blocks break too are not judged.
 - The tops' global routes end with gcell edges over capacity. In strip the
   router's table and its congestion report file both hold two M4 edges one
   track over, beside the register port in the spine's middle. In base the
