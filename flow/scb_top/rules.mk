@@ -180,3 +180,34 @@ grt-report-top: $(TOP_BUILD)/final.stamp
 grt-edges-top: $(TOP_BUILD)/final.stamp
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scb_top/grt_edges.tcl RUN_LOG_NAME_STEM=9_grt_edges > /dev/null
 	grep -E '^(EDGE|SUMMARY|  straps|  M4|  cells)' $(TOP_BUILD)/logs/asap7/scb_top/$(REVISION)/9_grt_edges.log
+
+# A global-route trial of the top's power grid: builds the top from its
+# floorplan to global routing in a folder of its own, with a trial copy of
+# pdn.tcl (PDN_TRIAL = control, no_rail_stacks or half_m5, see
+# pdn_trial.py), and prints the router's over-capacity line and the markers of
+# its congestion report files. It reads the top's netlist as the layout build
+# placed it, and builds no layout that the sign-off reads.
+PDN_TRIAL ?= control
+TRIAL_BUILD = $(TOP_BUILD)_trial_$(PDN_TRIAL)
+TRIAL_RESULTS = $(CURDIR)/$(TRIAL_BUILD)/results/asap7/scb_top/$(REVISION)
+ORFS_TRIAL = $(subst WORK_HOME=$(CURDIR)/$(TOP_BUILD) ,WORK_HOME=$(CURDIR)/$(TRIAL_BUILD) ,$(subst $(TOP_RESULTS)/,$(TRIAL_RESULTS)/,$(ORFS_TOP)))
+
+.PHONY: grt-trial-top
+grt-trial-top:
+	@test -f $(TOP_RESULTS)/1_2_yosys.v -a -f $(TOP_RESULTS)/1_2_yosys.sdc || \
+	  (echo "FAIL build the top of revision $(REVISION) first"; exit 1)
+	rm -rf $(TRIAL_BUILD)
+	mkdir -p $(TRIAL_RESULTS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TRIAL_RESULTS)/
+	python3 flow/scb_top/pdn_trial.py $(PDN_TRIAL) flow/scb_top/pdn.tcl $(TRIAL_BUILD)/pdn.tcl
+	for stage in floorplan place cts grt; do \
+	  $(ORFS_TRIAL) PDN_TCL=$(CURDIR)/$(TRIAL_BUILD)/pdn.tcl $$stage > $(TRIAL_BUILD)/$$stage.log 2>&1 || \
+	    (tail -5 $(TRIAL_BUILD)/$$stage.log; exit 1) || exit 1; \
+	done
+	@echo "trial $(PDN_TRIAL), revision $(REVISION):"
+	@sed -n '/Final congestion report/,/^Total /p' $(TRIAL_BUILD)/logs/asap7/scb_top/$(REVISION)/5_1_grt.log | tail -9
+	@for report in congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power; do \
+	  file=$(TRIAL_BUILD)/reports/asap7/scb_top/$(REVISION)/$$report.rpt; \
+	  echo "$$report: $$(if [ -f $$file ]; then grep -c 'bbox' $$file; else echo "no file,"; fi) markers"; \
+	done
+	@grep -h 'worst' $(TRIAL_BUILD)/reports/asap7/scb_top/$(REVISION)/5_global_route_slack.rpt | head -3
