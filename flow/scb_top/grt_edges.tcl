@@ -2,7 +2,7 @@
 # route. Reads the final global-route database back, routes it again
 # incrementally with the stage's layer settings (the state that detailed
 # routing starts from) and then from scratch, and for each edge that either
-# route leaves over capacity prints the supply straps and via stacks, and the
+# route leaves over capacity (a marker of its congestion report) prints the supply straps and via stacks, and the
 # cells, inside the edge's two gcells. Prints one EDGE line per edge and a
 # SUMMARY line per route; a report line that it cannot parse stops it.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -100,18 +100,31 @@ proc describe_edge {edge} {
   puts "  cells: [dict size $cells] masters, [join [lmap {k v} $cells {string cat $v x $k}] {, }]"
 }
 
+# The database keeps the markers of the last route that stored any, and a
+# route that stores none writes those old markers into its report file. They
+# are removed before each route, so that a report holds that route's alone.
+proc clear_route_markers {} {
+  set category [$::block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
 foreach {label options} {final {-start_incremental} full {}} {
   set report $::env(REPORTS_DIR)/grt_edges_$label.rpt
   file delete $report
+  clear_route_markers
   if {$label eq "final"} {
     global_route -start_incremental
     global_route -end_incremental -congestion_report_file $report
   } else {
     global_route -congestion_report_file $report
   }
+  # The router writes no report file for a route without markers.
+  set note [expr {[file exists $report] ? "" : " (no report file written)"}]
   set edges [read_edges $report]
   foreach edge $edges {
     describe_edge $edge
   }
-  puts "SUMMARY $label route: [llength $edges] gcell edges over capacity"
+  puts "SUMMARY $label route: [llength $edges] gcell edges over capacity$note"
 }

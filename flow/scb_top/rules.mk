@@ -184,8 +184,8 @@ grt-edges-top: $(TOP_BUILD)/final.stamp
 # A global-route trial of the top's power grid: builds the top from its
 # floorplan to global routing in a folder of its own, with a trial copy of
 # pdn.tcl (PDN_TRIAL = control, no_rail_stacks or half_m5, see
-# pdn_trial.py), and prints the router's over-capacity line and the markers of
-# its congestion report files. It reads the top's netlist as the layout build
+# pdn_trial.py), and prints the edges over capacity of its final global route
+# and of a route from scratch (grt_edges.tcl), and the stage's slack. It reads the top's netlist as the layout build
 # placed it, and builds no layout that the sign-off reads.
 PDN_TRIAL ?= control
 TRIAL_BUILD = $(TOP_BUILD)_trial_$(PDN_TRIAL)
@@ -205,9 +205,6 @@ grt-trial-top:
 	    (tail -5 $(TRIAL_BUILD)/$$stage.log; exit 1) || exit 1; \
 	done
 	@echo "trial $(PDN_TRIAL), revision $(REVISION):"
-	@sed -n '/Final congestion report/,/^Total /p' $(TRIAL_BUILD)/logs/asap7/scb_top/$(REVISION)/5_1_grt.log | tail -9
-	@for report in congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power; do \
-	  file=$(TRIAL_BUILD)/reports/asap7/scb_top/$(REVISION)/$$report.rpt; \
-	  echo "$$report: $$(if [ -f $$file ]; then grep -c 'bbox' $$file; else echo "no file,"; fi) markers"; \
-	done
+	$(ORFS_TRIAL) run RUN_SCRIPT=$(CURDIR)/flow/scb_top/grt_edges.tcl RUN_LOG_NAME_STEM=9_grt_edges > /dev/null
+	@grep -E '^(EDGE|SUMMARY|  straps)' $(TRIAL_BUILD)/logs/asap7/scb_top/$(REVISION)/9_grt_edges.log
 	@grep -h 'worst' $(TRIAL_BUILD)/reports/asap7/scb_top/$(REVISION)/5_global_route_slack.rpt | head -3
