@@ -489,32 +489,29 @@ A slice mutant survives in each draw.
   debug read that writes back the state it has just read, changes no output
   for the same kind of reason.
 
-The tops' global routes end over capacity.
-  In strip the top's final global route ends with two M4 edges one track
-  over the adjusted capacity, at x = 558.6 and 564.3 um, y = 42.8 to
-  45.6 um, in the spine's middle beside the register port; the router's
-  table and its congestion report file agree. In base the table of a route
-  of the final global-route database read back (``5_1_grt.odb``, ``make
-  grt-report-top``) counts no edge on any layer, but the congestion report
-  file that the same route writes holds two markers, at x = 550.6 and
-  631.6 um, y = 41.0 and 42.8 um (capacity 24, usage 25 over the horizontal
-  layers), the same two in every report file of the stage from the route
-  after design repair onwards. Earlier records said that only the route
-  before hold repair held them, which was wrong; the router's output does
-  not say why the two counts differ. Every marked edge of the final routes
-  and of routes from scratch (eight in four routes, run 034, ``make
-  grt-edges-top``) lies in the spine's upper band, where the long repeated
-  wires to the slices run on M4, and has one of the spine's M5 straps in its
-  gcells with one or two of the rails' via stacks to M5, whose M4 landings
-  take horizontal tracks. That points at the straps' via stacks as part of
-  the cause; no layout without them was built to test it. Cell padding of
-  two sites and an M5 grid at twice the pitch were tried on earlier trial
-  builds and only moved the spot or added edges, as judged by the congestion
-  report files; a trial strip top with the base's hold margin of 15 ps
-  ended with one edge over. A route from scratch with 100 or 300 congestion
-  iterations left the strip top's three edges as they were. Every marked
-  edge still has free tracks, and the detailed router ends with no violation
-  on both tops.
+The strip top's global route ends over capacity.
+  The strip top's final global route ends with two M4 edges one track over
+  the adjusted capacity, at x = 558.6 and 564.3 um, y = 42.8 to 45.6 um, in
+  the spine's middle beside the register port; the base top's ends with
+  none. The stage's report files of both tops still hold markers of the
+  route after design repair, which the database keeps and each later route
+  that stores none writes again; ``make grt-edges-top`` clears them and
+  routes the final database again, and ``make grt-report-top`` prints the
+  last table. Every edge over, in the final routes and in routes from
+  scratch, lies in the spine's upper band, where the long repeated wires to
+  the slices run on M4, and has one of the spine's M5 straps in its gcells,
+  with the rails' via stacks to M5, whose M4 landings take horizontal
+  tracks. Trials at global route (run 034, ``make grt-trial-top``) confirm
+  it: without the rails' connection to M5 neither top has an edge over;
+  with the M5 straps at twice the pitch the strip top keeps one and the base
+  top gets three; with the rails' straps on M3, joined to M6, the base top
+  has none but the strip top stops in detailed placement, since the M3
+  supply wiring leaves no site for the register ports' clock gates. Cell
+  padding of two sites and a trial strip top with the base's hold margin of
+  15 ps, on earlier builds, did not cure it either. A grid change reopens
+  the tops' drop, DRC and timing sign-off, so it was left for a later
+  revision. Every edge over still has free tracks, and the detailed router
+  ends with no violation on both tops.
 
 Some figures are estimates.
   The SRAM (``fakeram_256x128``) has a typical timing view alone, which every
@@ -639,10 +636,10 @@ the own checks on the same layouts (release clone, see the run records).
      - from edge 3
      - own check, release clone
    * - top global route, gcell edges over the adjusted capacity at its end
-     - none in the router's table, 2 markers in its report file
-     - 2, one track each, in the table and in the file
-     - ``5_1_grt.log`` and a route of ``5_1_grt.odb`` read back, release
-       clone; run 034
+     - none
+     - 2, one track each
+     - ``make grt-edges-top`` on the release clone's ``5_1_grt.odb``,
+       run 034
    * - DRC windows checked, slice and top, in the default draw
      - 57 of 285, 586 of 2,928
      - 54 of 270, 562 of 2,806

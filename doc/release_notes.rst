@@ -101,9 +101,10 @@ weaknesses):
 - The DRC is a draw of a fifth of each die's windows. Each slice also passed
   seeds 1 and 2 (run 032), and each top seeds 1 and 2 (runs 033 and 035).
 - The strip top's global route ends with two M4 gcell edges one track over
-  the adjusted capacity. The base top's ends with none in the router's
-  table, but with two markers in its congestion report file (run 034). The
-  detailed router ends with no violation in both.
+  the adjusted capacity; the base top's ends with none. The detailed router
+  ends with no violation in both. Trials at global route traced the edges to
+  the via stacks from the rails to the spine's M5 straps (run 034); the grid
+  was not changed in this release.
 - The strip top repairs hold with a 30 ps margin, the base top with 15 ps.
 - One slice mutant survives each draw, and the figures that rest on the
   SRAM's typical-only view, its fixed power, or the slice's views at the top

@@ -1,54 +1,66 @@
-034 What sits at the tops' global-route edges over capacity
-===========================================================
+034 The tops' global-route edges over capacity, and their cause
+================================================================
 
-``flow/scb_top/grt_edges.tcl`` (``make grt-edges-top``) reads a top's final
-global-route database back, routes it again incrementally with the stage's
-layer settings, which leaves the stored routes as they are, and then routes
-it from scratch; for each gcell edge that a route's congestion report file
-marks, it lists the supply straps and via stacks and the cells inside the
-edge's two gcells. It ran through the flow's run target on copies of the
-release build's top results (the release clone of 105cad2; the strip
-top's ``5_1_grt.odb`` has sha256 d550b00f…), so the layouts are those of
-runs 030 and 031.
+Two scripts, run on the release build of 105cad2 (runs 030 and 031) without
+changing any layout:
 
-Final route, as detailed routing starts from it
------------------------------------------------
+- ``flow/scb_top/grt_edges.tcl`` (``make grt-edges-top``) reads a top's
+  final global-route database back and routes it again, incrementally with
+  the stage's layer settings (which leaves the stored routes, the state that
+  detailed routing starts from) and then from scratch. Before each route it
+  clears the congestion markers that the database keeps from the last route
+  that stored any, since a route that stores none writes those old markers
+  into its report file. For each marked gcell edge it lists the supply
+  straps, the rails' via stacks and the cells inside the edge's two gcells.
+  It ran through the flow's run target on copies of the release build's top
+  results (the strip top's ``5_1_grt.odb`` has sha256 d550b00f…).
+- ``make grt-trial-top PDN_TRIAL=...`` builds a top from its floorplan to
+  global routing in a folder of its own with a trial copy of ``pdn.tcl``
+  (``flow/scb_top/pdn_trial.py``), then runs ``grt_edges.tcl`` on it. It ran
+  in a clone of bc02e82, with ``m3_straps`` as the commit of this record
+  adds it, whose build folder held copies of the release build's top
+  netlists and slice views. The ``control`` trial
+  rebuilt both tops' ``5_1_grt.odb`` byte for byte as the release build had
+  (sha256 3889c1ff… base, d550b00f… strip), so the trials start from the
+  release's own inputs.
+
+Edges over capacity
+-------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - revision
-     - router's table and summary line
-     - markers in the congestion report file
-   * - base
-     - no layer over capacity
-     - 2, each capacity 24 and usage 25 over the horizontal layers
-   * - strip
-     - 2 M4 edges, one track each
-     - 2, capacity 25 with usage 25 and 26
+   * - grid
+     - base, final route / from scratch
+     - strip, final route / from scratch
+     - slack at global route, slow setup / slow hold, base and strip
+   * - as committed (``control``, the release layouts)
+     - 0 / 1
+     - 2 / 3
+     - +20.7 / +35.0 ps, +22.9 / +61.4 ps
+   * - no M2-to-M5 connection (``no_rail_stacks``; rails float, a routing
+       trial only)
+     - 0 / 0
+     - 0 / 0
+     - +47.5 / +38.2 ps, +19.5 / +55.4 ps
+   * - M5 straps at twice the pitch (``half_m5``)
+     - 3 / 1
+     - 1 / 1
+     - +59.3 / +38.2 ps, +12.2 / +50.4 ps
+   * - rails' straps on M3, joined to M6 (``m3_straps``)
+     - 0 / 0
+     - stopped in detailed placement
+     - +52.8 / +28.3 ps, none
 
-In base the table and the marker file disagree: the table, the summary line
-of ``make grt-report-top`` and the overflow column of ``runs/runs.csv``
-count no edge, while the marker file holds two, the same two in every
-report file of the stage from the route after design repair onwards.
-Earlier records said that only the route before hold repair held them;
-that is corrected here. The router's output does not say how the two
-counts differ.
+The base top's final global route leaves no edge over capacity, as the
+records of runs 030 and 031 say. Its stage's report files still hold two
+markers because they are the database's markers from the route after design
+repair, carried into each later report; the router says so when it writes
+them, and the probe, with them cleared, counts none. The strip top's final
+route leaves two edges over, one track each:
 
 ::
 
-   base
-   EDGE Horizontal at x 550.6200 y 41.0400 um (gcells 550.62 41.04 551.76 41.61): capacity 24 usage 25
-     straps: VSS M5 x 551.040 to 551.160
-     M4 to M5 via stacks of the rails: 2
-     cells: 2 masters, 1xINVx1, 1xSDFHx1
-   EDGE Horizontal at x 631.5600 y 42.7500 um (gcells 631.56 42.75 632.70 43.32): capacity 24 usage 25
-     straps: VSS M5 x 632.040 to 632.160
-     M4 to M5 via stacks of the rails: 1
-     cells: 2 masters, 1xSDFHx1, 1xBUFx3
-   SUMMARY final route: 2 gcell edges over capacity
-
-   strip
    EDGE Horizontal at x 558.6000 y 42.7500 um (gcells 558.60 42.75 559.74 43.32): capacity 25 usage 25
      straps: VDD M5 x 559.140 to 559.260
      M4 to M5 via stacks of the rails: 1
@@ -59,33 +71,23 @@ counts differ.
      cells: 3 masters, 1xINVx1, 1xBUFx3, 1xBUFx2
    SUMMARY final route: 2 gcell edges over capacity
 
-Route from scratch
-------------------
+Cause
+-----
 
-With the stage's settings, a route from scratch left one edge over in base
-and three in strip (x = 572.3 and 575.1 um, y = 35.9 to 41.0 um, with
-capacities down to 14 where two M5 via stacks and two flip-flops share the
-gcells). In strip, 100 and 300 congestion iterations, in place of the
-router's default, gave the same three edges; those two routes were run
-with a scratch script that differed from ``grt_edges.tcl`` only in that
-option, and were not committed.
+Each of the six edges of the committed grid's routes (the strip top's two
+final and three from scratch, the base top's one from scratch) lies in the
+spine's upper band, y = 35.9 to 45.6 um, under the slices (which start at
+y = 55.62 um), where the spine's long repeated wires to the slices run on
+M4, and each has one of the spine's M5 straps in its gcells, with the
+rails' M2-to-M5 via stacks, whose M4 landings take horizontal tracks. The
+trials test it: without those stacks neither top has an edge over, in
+either route. Halving the straps does not cure it, and moved edges to the
+base top. Straps on M3, whose vias to the rails have no M4 landing, cleared
+the base top's routes, but the strip top then stopped in detailed placement,
+where the M3 supply wiring left no site for the clock gates of the register
+ports (ICG cells); that grid was not taken further, and its drop, DRC and
+sign-off timing were not analysed.
 
-What the edges share
---------------------
-
-Every marked edge, eight in the four routes, lies in the spine's upper band
-(y = 35.9 to 45.6 um, under the slices, which start at y = 55.62 um), where
-the spine's long repeated wires to the slices run on M4, and each has one
-of the spine's M5 straps in its gcells, with one or two of the rails'
-M2-to-M5 via stacks, whose M4 landings take horizontal tracks. A VDD and a
-VSS strap run every 5.4 um, half a pitch apart, so a pair of gcells 1.14 um
-wide holds one in about half of all places; eight of eight suggests that the straps' via stacks
-are part of the cause, but this was not tested by a layout without them.
-The cells beside them are the pipe merge's flip-flops, repeaters and hold
-buffers, and, at the strip top's first edge, the register block's read
-multiplexer (AO332, nine pins each). Local cell area there is about a
-quarter of the rows (24.8% in a 22 x 10 um box around the strip edges).
-
-The detailed router ended with no violation on both tops, and the
-sign-off's routing and DRC checks passed (runs 030, 031 and 033). No layout
-was changed for this record.
+No layout was changed: a grid change reopens the tops' IR, DRC and timing
+sign-off, and the detailed router already ends with no violation on both
+tops (runs 030, 031, 033 and 035). The strip top's two edges stay open.

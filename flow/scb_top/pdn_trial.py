@@ -6,6 +6,8 @@ Variants:
                   via stacks with M4 landings (the rails float: for a routing
                   trial only, never for a layout)
   half_m5         M5 straps at twice the pitch, half the via stacks
+  m3_straps       the rails' straps on M3 in place of M5, joined to the M6
+                  straps, so that only the M3-to-M6 stacks land on M4
 
 Exits with 1 when the line that a variant edits is not found exactly once.
 """
@@ -17,6 +19,12 @@ EDITS = {
     "half_m5": [
         ("add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.300\n",
          "add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 0.300\n"),
+    ],
+    "m3_straps": [
+        ("add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.300\n",
+         "add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 0.300\n"),
+        ("add_pdn_connect -grid top -layers {M2 M5}\n", "add_pdn_connect -grid top -layers {M2 M3}\n"),
+        ("add_pdn_connect -grid top -layers {M5 M6}\n", "add_pdn_connect -grid top -layers {M3 M6}\n"),
     ],
 }
 

@@ -18,7 +18,7 @@ configurations, `scb_slice`, `scb_slice_strip`, `scb_top` and
 failed), the pin comparison of the two revisions, the stacked IR drop and
 the read-back of the hand-off views passed on the same layouts.
 `signoff/pending` is empty. What stays open is listed under Open below:
-sampled DRC, two global-route edges over capacity in each top that the
+sampled DRC, two global-route edges over capacity in the strip top that the
 detailed router resolves, the strip top's larger hold margin, one surviving
 slice mutant, the unbalanced scan chain 16, and the figures that are
 estimates. Release notes: `doc/release_notes.rst`; hand-off notes for the
@@ -88,17 +88,17 @@ are in `runs/`.
   (586 of 2,928 and 562 of 2,806 windows): seed 1 (run 033) and seed 2
   (run 035). How many windows the draws share was not counted. Markers of
   the rules that stock blocks break too are not judged.
-- The tops' global routes end with gcell edges over capacity. In strip the
-  router's table and its congestion report file both hold two M4 edges one
-  track over, beside the register port in the spine's middle. In base the
-  table counts none (`make grt-report-top`), but the report file holds two
-  markers (capacity 24, usage 25), the same two since the design repair;
-  earlier records took them for markers of the route before hold repair
-  alone. Every marked edge, in a route from scratch too, has one of the
-  spine's M5 straps and its via stacks to the rails in its gcells, in the
-  spine's upper band where the long wires to the slices run on M4 (run 034,
-  `make grt-edges-top`); this was not tested by a layout without them. The
-  detailed router ends with no violation on both.
+- The strip top's global route ends with two M4 gcell edges one track over
+  the adjusted capacity, beside the register port in the spine's middle;
+  the base top's ends with none (`make grt-edges-top`, which clears the
+  database's old markers that the stage's report files carry). The detailed
+  router ends with no violation on both. Trials at global route (run 034,
+  `make grt-trial-top`) found the cause: every edge over sits on one of the
+  spine's M5 straps, whose via stacks to the rails take M4 tracks in the
+  band where the long wires to the slices run, and without those stacks
+  neither top has an edge over. Halving the straps did not cure it; straps
+  on M3 cleared the base top but left no site for the strip top's port
+  clock gates. The grid was not changed in this release.
 - The strip top repairs hold with 30 ps kept over the limit, the base top
   with 15 ps: built with 15 ps, the strip top missed hold by 6.1 ps at the
   fast corner in the sign-off on five scan inputs that run straight into
