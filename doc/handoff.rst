@@ -506,7 +506,12 @@ The strip top's global route ends over capacity.
   with the M5 straps at twice the pitch the strip top keeps one and the base
   top gets three; with the rails' straps on M3, joined to M6, the base top
   has none but the strip top stops in detailed placement, since the M3
-  supply wiring leaves no site for the register ports' clock gates. Cell
+  supply wiring leaves no site for the register ports' clock gates, and
+  with those straps at twice the pitch the strip top has none and the base
+  top three, in the row of an M6 strap. The band's horizontal demand stands
+  within a track of its capacity, and whichever supply wiring takes tracks
+  there tips single edges over; a cure lowers that demand in the band or
+  keeps supply wiring out of it. Cell
   padding of two sites and a trial strip top with the base's hold margin of
   15 ps, on earlier builds, did not cure it either. A grid change reopens
   the tops' drop, DRC and timing sign-off, so it was left for a later

@@ -103,8 +103,9 @@ weaknesses):
 - The strip top's global route ends with two M4 gcell edges one track over
   the adjusted capacity; the base top's ends with none. The detailed router
   ends with no violation in both. Trials at global route traced the edges to
-  the via stacks from the rails to the spine's M5 straps (run 034); the grid
-  was not changed in this release.
+  a band of the spine within a track of its capacity, tipped over by the
+  via stacks from the rails to the spine's M5 straps (run 034); no trial
+  grid cured both tops, and the grid was not changed in this release.
 - The strip top repairs hold with a 30 ps margin, the base top with 15 ps.
 - One slice mutant survives each draw, and the figures that rest on the
   SRAM's typical-only view, its fixed power, or the slice's views at the top

@@ -17,8 +17,8 @@ changing any layout:
 - ``make grt-trial-top PDN_TRIAL=...`` builds a top from its floorplan to
   global routing in a folder of its own with a trial copy of ``pdn.tcl``
   (``flow/scb_top/pdn_trial.py``), then runs ``grt_edges.tcl`` on it. It ran
-  in a clone of bc02e82, with ``m3_straps`` as the commit of this record
-  adds it, whose build folder held copies of the release build's top
+  in a clone of bc02e82, with ``m3_straps`` and ``m3_straps_wide`` as the
+  commit of this record adds them, whose build folder held copies of the release build's top
   netlists and slice views. The ``control`` trial
   rebuilt both tops' ``5_1_grt.odb`` byte for byte as the release build had
   (sha256 3889c1ff… base, d550b00f… strip), so the trials start from the
@@ -51,6 +51,10 @@ Edges over capacity
      - 0 / 0
      - stopped in detailed placement
      - +52.8 / +28.3 ps, none
+   * - as ``m3_straps``, straps at twice the pitch (``m3_straps_wide``)
+     - 3 / 2
+     - 0 / 0
+     - +88.6 / +35.8 ps, +31.8 / +48.2 ps
 
 The base top's final global route leaves no edge over capacity, as the
 records of runs 030 and 031 say. Its stage's report files still hold two
@@ -85,8 +89,15 @@ either route. Halving the straps does not cure it, and moved edges to the
 base top. Straps on M3, whose vias to the rails have no M4 landing, cleared
 the base top's routes, but the strip top then stopped in detailed placement,
 where the M3 supply wiring left no site for the clock gates of the register
-ports (ICG cells); that grid was not taken further, and its drop, DRC and
-sign-off timing were not analysed.
+ports (ICG cells). With the M3 straps at twice the pitch the strip top had
+no edge over, but the base top had three, now all in the row of an M6 VSS
+strap at y = 43.3 um (capacity 9 to 12), where the M3-to-M6 stacks land.
+So the band's horizontal demand stands within a track of its capacity, and
+whichever supply wiring takes horizontal tracks there tips single edges
+over: the M5 straps' stacks in the committed grid, the M6 strap rows in the
+last trial. A cure that holds for both tops lowers that demand in the band
+or keeps supply wiring out of it; none was found among these grids, and
+none of the trial grids' drop, DRC or sign-off timing was analysed.
 
 No layout was changed: a grid change reopens the tops' IR, DRC and timing
 sign-off, and the detailed router already ends with no violation on both

@@ -8,6 +8,7 @@ Variants:
   half_m5         M5 straps at twice the pitch, half the via stacks
   m3_straps       the rails' straps on M3 in place of M5, joined to the M6
                   straps, so that only the M3-to-M6 stacks land on M4
+  m3_straps_wide  as m3_straps, with the straps at twice the pitch
 
 Exits with 1 when the line that a variant edits is not found exactly once.
 """
@@ -23,6 +24,12 @@ EDITS = {
     "m3_straps": [
         ("add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.300\n",
          "add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 0.300\n"),
+        ("add_pdn_connect -grid top -layers {M2 M5}\n", "add_pdn_connect -grid top -layers {M2 M3}\n"),
+        ("add_pdn_connect -grid top -layers {M5 M6}\n", "add_pdn_connect -grid top -layers {M3 M6}\n"),
+    ],
+    "m3_straps_wide": [
+        ("add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.300\n",
+         "add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 5.31 -pitch 10.8 -offset 0.300\n"),
         ("add_pdn_connect -grid top -layers {M2 M5}\n", "add_pdn_connect -grid top -layers {M2 M3}\n"),
         ("add_pdn_connect -grid top -layers {M5 M6}\n", "add_pdn_connect -grid top -layers {M3 M6}\n"),
     ],

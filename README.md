@@ -93,11 +93,13 @@ are in `runs/`.
   the base top's ends with none (`make grt-edges-top`, which clears the
   database's old markers that the stage's report files carry). The detailed
   router ends with no violation on both. Trials at global route (run 034,
-  `make grt-trial-top`) found the cause: every edge over sits on one of the
-  spine's M5 straps, whose via stacks to the rails take M4 tracks in the
-  band where the long wires to the slices run, and without those stacks
-  neither top has an edge over. Halving the straps did not cure it; straps
-  on M3 cleared the base top but left no site for the strip top's port
+  `make grt-trial-top`) traced it: the band of the spine where the long
+  wires to the slices run stands within a track of its horizontal capacity,
+  and every edge over sits on one of the spine's M5 straps, whose via
+  stacks to the rails take M4 tracks; without those stacks neither top has
+  an edge over. No grid that keeps the rails joined cured both tops: M5
+  straps at half the density, or the rails' straps on M3, cleared one top
+  and moved edges to the other, or left no site for the strip top's port
   clock gates. The grid was not changed in this release.
 - The strip top repairs hold with 30 ps kept over the limit, the base top
   with 15 ps: built with 15 ps, the strip top missed hold by 6.1 ps at the
