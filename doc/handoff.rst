@@ -493,7 +493,7 @@ The strip top's global route ends over capacity.
   The strip top's final global route ends with two M4 edges one track over
   the adjusted capacity, at x = 558.6 and 564.3 um, y = 42.8 to 45.6 um, in
   the spine's middle beside the register port; the base top's ends with
-  none. The stage's report files of both tops still hold markers of the
+  none. The base top's stage report files still hold two markers of the
   route after design repair, which the database keeps and each later route
   that stores none writes again; ``make grt-edges-top`` clears them and
   routes the final database again, and ``make grt-report-top`` prints the
@@ -511,9 +511,9 @@ The strip top's global route ends over capacity.
   top three, in the row of an M6 strap. The band's horizontal demand stands
   within a track of its capacity, and whichever supply wiring takes tracks
   there tips single edges over; a cure lowers that demand in the band or
-  keeps supply wiring out of it. Cell
-  padding of two sites and a trial strip top with the base's hold margin of
-  15 ps, on earlier builds, did not cure it either. A grid change reopens
+  keeps supply wiring out of it. Cell padding of two sites and a trial
+  strip top with the base's hold margin of 15 ps, on earlier builds, did
+  not cure it either. A grid change reopens
   the tops' drop, DRC and timing sign-off, so it was left for a later
   revision. Every edge over still has free tracks, and the detailed router
   ends with no violation on both tops.
