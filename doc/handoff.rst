@@ -482,12 +482,17 @@ The DRC is sampled.
   rules that stock blocks break too are not judged.
 
 A slice mutant survives in each draw.
-  The mutant that keeps range SRAM 0 enabled on idle cycles is not caught
-  (runs 028 and 029). It only rewrites words at or above ``range_count``,
-  which nothing reads, so no output changes, and it is taken as a weakness of
-  the mutant check, not of the testbench. The survivor of the control set, a
-  debug read that writes back the state it has just read, changes no output
-  for the same kind of reason.
+  The mutant that keeps range SRAM 0 enabled on idle cycles (all modules)
+  and the one that lets a debug read write its word back (control set) are
+  not caught (runs 028 and 029). Run 036 built the bench on the sign-off's
+  mutated design and printed every port of the top at every clock edge of
+  the ten bench runs: with either mutant the values were the same, line for
+  line, as without. The first writes the last word again on idle cycles,
+  which changes a stored word only after a reset sweep, and then only
+  ranges at or above ``range_count``, which no stage reads; the second
+  writes back the word already stored. The bench sees the design at its
+  ports alone, as the sign-off requires, so no test of it can catch them;
+  the mutant bars are met with 29 of 30 and 19 of 20.
 
 The strip top's global route ends over capacity.
   The strip top's final global route ends with two M4 edges one track over

@@ -107,6 +107,8 @@ weaknesses):
   via stacks from the rails to the spine's M5 straps (run 034); no trial
   grid cured both tops, and the grid was not changed in this release.
 - The strip top repairs hold with a 30 ps margin, the base top with 15 ps.
-- One slice mutant survives each draw, and the figures that rest on the
-  SRAM's typical-only view, its fixed power, or the slice's views at the top
-  are estimates.
+- One slice mutant survives each draw. Neither survivor changes any port of
+  the top at any clock edge of the bench's runs (run 036), so no test at the
+  ports catches it.
+- The figures that rest on the SRAM's typical-only view, its fixed power, or
+  the slice's views at the top are estimates.

@@ -110,11 +110,15 @@ are in `runs/`.
   up to 12% of it from more capacitance in its extraction, and the slices'
   clock arrives 19 ps later at the fast corner (`doc/handoff.rst`); the
   rest of the difference was not traced further.
-- One slice mutant survives each draw: range SRAM 0 enabled on idle cycles.
-  It rewrites only words at or above `range_count`, which nothing reads, and
-  is listed as a weakness of the mutant check, not of the bench. The control
-  draw's survivor, a debug read that writes back the state it just read,
-  changes no output for the same kind of reason.
+- One slice mutant survives each draw: range SRAM 0 enabled on idle cycles
+  (all modules), and a debug read that writes its word back (control). No
+  test at the ports catches them: with either one, every port of the top
+  kept the same value at every clock edge of all ten bench runs as without
+  it (run 036). The first writes the last word again on idle cycles, which
+  changes a stored word only after a reset sweep, and then only ranges at or
+  above `range_count`, which no stage reads; the second writes back the word
+  already stored. The bench may not look inside the design, so neither is
+  caught; the bars are met with 29 of 30 and 19 of 20.
 - Scan chain 16 holds every `clk` register of the top (6,140 flops), nearly
   twice a slice chain (3,461), and sets the shift time.
 
