@@ -472,14 +472,20 @@ Open items and weaknesses
 
 The DRC is sampled.
   The sign-off command runs the deck on a draw of a fifth of the die's 10 um
-  windows, and ``--seed`` draws others. On each slice layout, runs with
-  ``--only drc`` and seeds 1 and 2, each with its own ``--out``, passed as
-  well (run 032), so that three draws of 57 (base) and 54 (strip) windows
-  each were checked. Each top layout passed the draw of its whole run (586
-  of 2,928 windows in base, 562 of 2,806 in strip) and runs with seed 1
-  (run 033) and seed 2 (run 035). How many windows the draws share was not
-  counted, and windows outside every draw were not checked. Markers of the
-  rules that stock blocks break too are not judged.
+  windows, favouring those with more signal wire, and ``--seed`` draws
+  others. On each slice layout, runs with ``--only drc`` and seeds 1 to 8,
+  each with its own ``--out``, passed as well (runs 032 and 037), so that
+  nine draws of 57 (base) and 54 (strip) windows each were checked. Each
+  top layout passed the draw of its whole run (586 of 2,928 windows in
+  base, 562 of 2,806 in strip) and runs with seeds 1 to 4 (runs 033, 035
+  and 037). Counted from the runs' window files (``flow/drc_windows.py``,
+  run 037), the draws together cover 170 of 285 windows of the base slice
+  and 162 of 270 of the strip slice, 129 of the 150 and 121 of the 135
+  windows wholly below the SRAMs, and 1,435 of 2,928 windows of the base
+  top and 1,347 of 2,806 of the strip top, 439 and 449 of the 610 wholly in
+  the spine. The windows left out lie mostly over the SRAMs and, at the
+  tops, over the slices. Windows outside every draw were not checked.
+  Markers of the rules that stock blocks break too are not judged.
 
 A slice mutant survives in each draw.
   The mutant that keeps range SRAM 0 enabled on idle cycles (all modules)
@@ -552,8 +558,17 @@ The hold margin of the tops differs between the revisions.
   timing. On these nets the sign-off's extraction (``FF.spef``) has up to
   12% more capacitance than the flow's (``6_final.spef``) and the same
   resistance within 1%, which accounts for part of the gap; the SDC's
-  derates stand in the flow's final SDC too. The rest was not traced
-  further. The same spine feeds the slices in the base top, whose worst hold
+  derates stand in the flow's final SDC too. Run 038 traced the rest to
+  the extraction: in OpenROAD, with the same netlist, SDC and Liberty and
+  only the SPEF changed, the clock reaches ``u_slice3/clk`` 17.8 ps later
+  with the sign-off's file than with the flow's, 15.2 ps of it in the spine's
+  wires. The sign-off's extraction gives each long straight wire of the
+  spine one resistor and puts most of its capacitance at the far end (on
+  ``clknet_slice_h0_r2``, 11.45 of 15.87 fF beyond 1,266 ohm), where the
+  flow's splits it into many even sections; with equal totals the Elmore
+  delay of that net is 43% larger (``flow/scb_top/spef_elmore.py``). The
+  flow repairs hold on its own extraction, so the strip top keeps the larger
+  margin. The same spine feeds the slices in the base top, whose worst hold
   path does not end at a slice.
 
 The scan chains are not balanced.
@@ -653,8 +668,8 @@ the own checks on the same layouts (release clone, see the run records).
    * - DRC windows checked, slice and top, in the default draw
      - 57 of 285, 586 of 2,928
      - 54 of 270, 562 of 2,806
-     - 028 to 031; further draws passed: slice seeds 1 and 2 (032), top
-       seeds 1 and 2 (033, 035)
+     - 028 to 031; further draws passed: slice seeds 1 to 8 (032, 037),
+       top seeds 1 to 4 (033, 035, 037)
    * - mutants caught, slice, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20

@@ -99,14 +99,18 @@ Each is given with its reason in the hand-off notes (Open items and
 weaknesses):
 
 - The DRC is a draw of a fifth of each die's windows. Each slice also passed
-  seeds 1 and 2 (run 032), and each top seeds 1 and 2 (runs 033 and 035).
+  seeds 1 to 8 (runs 032 and 037), and each top seeds 1 to 4 (runs 033, 035
+  and 037); together the draws cover 60% of each slice's windows and 48 to
+  49% of each top's, and the rest were not checked (run 037).
 - The strip top's global route ends with two M4 gcell edges one track over
   the adjusted capacity; the base top's ends with none. The detailed router
   ends with no violation in both. Trials at global route traced the edges to
   a band of the spine within a track of its capacity, tipped over by the
   via stacks from the rails to the spine's M5 straps (run 034); no trial
   grid cured both tops, and the grid was not changed in this release.
-- The strip top repairs hold with a 30 ps margin, the base top with 15 ps.
+- The strip top repairs hold with a 30 ps margin, the base top with 15 ps;
+  the sign-off's extraction clocks the slices later than the flow's (run
+  038).
 - One slice mutant survives each draw. Neither survivor changes any port of
   the top at any clock edge of the bench's runs (run 036), so no test at the
   ports catches it.

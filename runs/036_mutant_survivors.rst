@@ -1,5 +1,5 @@
 036 The slice's two surviving mutants at the ports
-================================================
+==================================================
 
 The sign-off's ``mutants`` check left one survivor in each draw of the slice
 (runs 028 and 029, the same mutated design in both):
