@@ -157,8 +157,9 @@ three lanes run side by side, and the longest step, the top's bench, coverage
 and mutants at ten jobs, took 16 of them, with the layout lane (12
 minutes) and the slice bench lane (9 minutes) beside it. On d500290
 (105cad2 with records and documents added), it took 12 minutes on an
-idle machine (10 passed, 0 failed), and 12 minutes again on ba840f3 (the
+idle machine (10 passed, 0 failed), 12 minutes again on ba840f3 (the
 later records, the route probe and the grid trials added; 10 passed, 0
+failed), and 13 minutes on 60a926b (runs 036 to 038 added; 10 passed, 0
 failed). `make model` runs the
 Murphi models outside CI.
 
