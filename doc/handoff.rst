@@ -572,8 +572,12 @@ The hold margin of the tops differs between the revisions.
   path does not end at a slice.
 
 The scan chains are not balanced.
-  Chain 16 holds every ``clk`` register of the top and is nearly twice as
-  long as a slice chain, so it sets the shift time.
+  Chain 16 holds every ``clk`` register of the top (6,140 flops) and is
+  nearly twice as long as a slice chain (3,461), so it sets the shift time:
+  123 us a load at the ``shift`` mode's 20 ns, against 69 us for a slice
+  chain. Moving some of the top's registers to the head of the slice chains
+  would balance them with the same ports; it needs a new layout of both
+  tops and was not made in this release.
 
 Figures
 -------

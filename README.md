@@ -128,7 +128,10 @@ are in `runs/`.
   already stored. The bench may not look inside the design, so neither is
   caught; the bars are met with 29 of 30 and 19 of 20.
 - Scan chain 16 holds every `clk` register of the top (6,140 flops), nearly
-  twice a slice chain (3,461), and sets the shift time.
+  twice a slice chain (3,461), and sets the shift time: 123 us a load at the
+  `shift` mode's 20 ns, against 69 us for a slice chain. Balancing it needs
+  a change of the top's stitching and a new layout of both tops, which this
+  release does not make.
 
 ## Estimates
 
