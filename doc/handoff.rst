@@ -477,12 +477,12 @@ The DRC is sampled.
   each with its own ``--out``, passed as well (runs 032 and 037), so that
   nine draws of 57 (base) and 54 (strip) windows each were checked. Each
   top layout passed the draw of its whole run (586 of 2,928 windows in
-  base, 562 of 2,806 in strip) and runs with seeds 1 to 4 (runs 033, 035
+  base, 562 of 2,806 in strip) and runs with seeds 1 to 5 (runs 033, 035
   and 037). Counted from the runs' window files (``flow/drc_windows.py``,
   run 037), the draws together cover 170 of 285 windows of the base slice
   and 162 of 270 of the strip slice, 129 of the 150 and 121 of the 135
-  windows wholly below the SRAMs, and 1,435 of 2,928 windows of the base
-  top and 1,347 of 2,806 of the strip top, 439 and 449 of the 610 wholly in
+  windows wholly below the SRAMs, and 1,593 of 2,928 windows of the base
+  top and 1,488 of 2,806 of the strip top, 466 and 471 of the 610 wholly in
   the spine. The windows left out lie mostly over the SRAMs and, at the
   tops, over the slices. Windows outside every draw were not checked.
   Markers of the rules that stock blocks break too are not judged.
@@ -673,7 +673,7 @@ the own checks on the same layouts (release clone, see the run records).
      - 57 of 285, 586 of 2,928
      - 54 of 270, 562 of 2,806
      - 028 to 031; further draws passed: slice seeds 1 to 8 (032, 037),
-       top seeds 1 to 4 (033, 035, 037)
+       top seeds 1 to 5 (033, 035, 037)
    * - mutants caught, slice, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20

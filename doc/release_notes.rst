@@ -99,9 +99,9 @@ Each is given with its reason in the hand-off notes (Open items and
 weaknesses):
 
 - The DRC is a draw of a fifth of each die's windows. Each slice also passed
-  seeds 1 to 8 (runs 032 and 037), and each top seeds 1 to 4 (runs 033, 035
-  and 037); together the draws cover 60% of each slice's windows and 48 to
-  49% of each top's, and the rest were not checked (run 037).
+  seeds 1 to 8 (runs 032 and 037), and each top seeds 1 to 5 (runs 033, 035
+  and 037); together the draws cover 60% of each slice's windows and 53 to
+  54% of each top's, and the rest were not checked (run 037).
 - The strip top's global route ends with two M4 gcell edges one track over
   the adjusted capacity; the base top's ends with none. The detailed router
   ends with no violation in both. Trials at global route traced the edges to

@@ -12,8 +12,8 @@ draws with
    signoff run signoff/CONFIG.toml --only drc --seed N -j J --out build/seeds/CONFIG_sN
 
 each with its own ``--out``, at a lower priority, several side by side:
-seeds 3 to 8 on each slice (``-j 2``) and seeds 3 and 4 on each top
-(``-j 3`` and ``-j 4``).
+seeds 3 to 8 on each slice (``-j 2``) and seeds 3, 4 and 5 on each top
+(``-j 3``, ``-j 4`` and ``-j 7``).
 
 Verdicts
 --------
@@ -41,15 +41,15 @@ that stock blocks break too), and each run's verdict line was
      - 27,603; 28,961; 29,227; 28,306; 29,728; 27,913
      - 14 to 16 min
    * - ``scb_top``
-     - 3, 4
+     - 3, 4, 5
      - 586 of 2,928
-     - 389,276; 395,961
-     - 116 and 90 min
+     - 389,276; 395,961; 395,273
+     - 116, 90 and 54 min
    * - ``scb_top_strip``
-     - 3, 4
+     - 3, 4, 5
      - 562 of 2,806
-     - 364,313; 362,939
-     - 112 and 87 min
+     - 364,313; 362,939; 363,078
+     - 112, 87 and 51 min
 
 Windows covered
 ---------------
@@ -88,18 +88,18 @@ figures of the sign-off.
      - 162 of 270 (60%)
      - 121 of the 135 windows wholly below the SRAMs (90%)
    * - ``scb_top``
-     - 5 (default, seeds 1 to 4)
-     - 1,435 of 2,928 (49%)
-     - 439 of the 610 windows wholly in the spine (72%)
+     - 6 (default, seeds 1 to 5)
+     - 1,593 of 2,928 (54%)
+     - 466 of the 610 windows wholly in the spine (76%)
    * - ``scb_top_strip``
-     - 5 (default, seeds 1 to 4)
-     - 1,347 of 2,806 (48%)
-     - 449 of the 610 windows wholly in the spine (74%)
+     - 6 (default, seeds 1 to 5)
+     - 1,488 of 2,806 (53%)
+     - 471 of the 610 windows wholly in the spine (77%)
 
 The draws favour windows with more signal wire, so each new draw adds
 fewer: on the base slice the nine draws reached 57, 95, 121, 136, 146, 153,
-160, 164 and 170 windows, and on the base top the five reached 584, 857,
-1,075, 1,267 and 1,435. The windows left out lie mostly over the SRAMs,
+160, 164 and 170 windows, and on the base top the six reached 584, 857,
+1,075, 1,267, 1,435 and 1,593. The windows left out lie mostly over the SRAMs,
 which the deck takes as their LEF pins (black boxes), and, at the tops, over
 the slices, whose own layouts are checked in the slices' runs. Windows
 outside every draw were not checked.

@@ -46,7 +46,7 @@ abstract and Liberty views (see Estimates below).
 | top and slice drop added, worst slice, VDD and VSS | at most 3% | 1.715%, 1.509% * | 1.709%, 1.489% * | `make check-ir-stack` on 028 to 031 |
 | power on the sign-off workload, TT, slice and top with its slices | none set | 30.49 mW, 252.4 mW * | 30.47 mW, 252.3 mW * | sign-off, 028 to 031 |
 | DRC, LVS and routing | clean (DRC: no class beyond a stock block's) | clean | clean | sign-off, 028 to 031 |
-| DRC windows checked, slice and top (a draw; see Open) | none set | 57 of 285, 586 of 2,928 | 54 of 270, 562 of 2,806 | sign-off, 028 to 031; further draws passed: seeds 1 to 8 of each slice (032, 037), 1 to 4 of each top (033, 035, 037) |
+| DRC windows checked, slice and top (a draw; see Open) | none set | 57 of 285, 586 of 2,928 | 54 of 270, 562 of 2,806 | sign-off, 028 to 031; further draws passed: seeds 1 to 8 of each slice (032, 037), 1 to 5 of each top (033, 035, 037) |
 | die area, slice (goal) | at most 27,522.4 and 25,539.2 um2 | 27,522.4 um2 | 25,539.1 um2 | sign-off, 028 and 029 |
 | die area, top (goal) | at most 289,877.3 and 273,845.7 um2 | 289,877 um2 | 273,846 um2 | sign-off, 030 and 031 |
 | slice utilization, routed | 52% and 56% | 51.55% | 55.66% | own check, release clone |
@@ -85,11 +85,11 @@ are in `runs/`.
 - The sign-off DRC checks a fifth of each die's 10 um windows, a draw that
   `--seed` changes and that favours windows with more signal wire. Each
   slice passed eight further draws (seeds 1 to 8, runs 032 and 037), and
-  each top four besides that of its whole run (seeds 1 to 4, runs 033, 035
+  each top five besides that of its whole run (seeds 1 to 5, runs 033, 035
   and 037), all with no marker beyond the stock rules. Together the draws
   cover 170 of 285 and 162 of 270 windows of the slices (86% and 90% of
-  those wholly below the SRAMs), and 1,435 of 2,928 and 1,347 of 2,806 of
-  the tops (72% and 74% of those wholly in the spine), as counted by
+  those wholly below the SRAMs), and 1,593 of 2,928 and 1,488 of 2,806 of
+  the tops (76% and 77% of those wholly in the spine), as counted by
   `flow/drc_windows.py` (run 037); the other windows were not checked.
   Markers of the rules that stock blocks break too are not judged.
 - The strip top's global route ends with two M4 gcell edges one track over
