@@ -409,12 +409,12 @@ Figures, and the longest chain sets the number of shift cycles.
      - clock
      - ports
    * - 2i, 2i+1 (0 to 15)
-     - slice i
+     - slice i, then a segment of the top's ``clk`` registers
      - ``clk``
      - ``scan_in[2i]``, ``scan_in[2i+1]``, ``scan_out[2i]``,
        ``scan_out[2i+1]``, below slice i
    * - 16
-     - the top's ``clk`` registers
+     - the rest of the top's ``clk`` registers
      - ``clk``
      - ``scan_in[16]``, ``scan_out[16]``, beside ``clk``
    * - 17
@@ -434,8 +434,9 @@ netlists from ``scan_in`` to ``scan_out``, through the slices, counts its
 flops and inversions, and then shifts a random pattern through the simulator
 with ``scan_en`` high, both clocks in phase at 20 ns and the kit's cell
 models without timing. Shift timing is judged by the sign-off in the
-``shift`` mode and by the flat timing check. Capture and chain balance are
-not checked.
+``shift`` mode and by the flat timing check. Capture is not checked. The
+top's ``clk`` registers are shared out over chains 0 to 16 so that these
+are of about equal length (see the specification, section Scan).
 
 Reset and start-up
 ------------------

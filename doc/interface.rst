@@ -159,8 +159,9 @@ are high. A valid word stays stable until it is transferred.
      - 1
      - the access failed and had no effect, valid while ``reg_ack`` is high
 
-Scan chains 2i and 2i+1 run through slice i. Chain 16 holds the top's
-``clk`` registers and chain 17 its ``mgmt_clk`` registers.
+Scan chains 2i and 2i+1 run through slice i, each followed by a segment of
+the top's ``clk`` registers. Chain 16 holds the rest of the top's ``clk``
+registers and chain 17 its ``mgmt_clk`` registers.
 
 Register port
 -------------

@@ -734,6 +734,17 @@ Each chain holds registers of one clock domain only. No chain ends on the
 first stage of a synchronizer, so that a value captured from the other domain
 is sampled once more before it reaches a port.
 
+The top's ``clk`` registers are shared out over the 17 chains of ``clk``,
+so that the chains are of about equal length and the longest sets the shift
+time: each chain through a slice takes, after the slice, the top's
+clock-tree leaves nearest to the slice's scan output, about (N - L) / 17
+registers, where N is the count of the top's ``clk`` registers and L the
+length of a slice chain, and chain 16 keeps the rest. The segment follows
+the slice so that every input of a slice keeps the net that the RTL gives
+it. Leaves that hold a synchronizer stay in chain 16, so that no chain
+through a slice ends on one. The flow stitches the top's chains after the
+clock tree is built (``flow/scb_top/scan_restitch.tcl``).
+
 .. list-table::
    :header-rows: 1
 
@@ -741,10 +752,10 @@ is sampled once more before it reaches a port.
      - registers
      - ends
    * - 2i, 2i+1
-     - slice i (``clk``)
-     - south pins of the slice
+     - slice i, then a segment of the top's ``clk`` registers (``clk``)
+     - south pins of the top, through the south pins of the slice
    * - 16
-     - the top's ``clk`` registers
+     - the rest of the top's ``clk`` registers
      - south pins of the top
    * - 17
      - the top's ``mgmt_clk`` registers

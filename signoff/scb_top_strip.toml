@@ -79,7 +79,7 @@ reason = "no register takes these write data bits: CONTROL holds bits 2 to 0 and
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the top's scan chains 16 and 17 are stitched after the first placement, and scan_out 16 and 17 are tied low in the RTL until then"
+reason = "the top's registers are stitched into the scan chains in the layout: chain 17 takes the mgmt_clk registers, and the clk registers are shared between chain 16 and segments that follow the slices on chains 0 to 15; scan_out 16 and 17 are tied low in the RTL until then"
 
 
 # The pin comparison of the two revisions must catch a top pin that moved.

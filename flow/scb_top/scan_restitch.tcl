@@ -1,7 +1,8 @@
-# Scan chains 16 and 17 are stitched again once the tree stands, leaf by
+# The top's scan chains are stitched again once the tree stands, leaf by
 # leaf. Stitched by location before the tree, neighbours in a chain often
 # hung on different branches, and the derated skew between them cost about
-# 2,500 hold buffer chains at the scan inputs.
+# 2,500 hold buffer chains at the scan inputs. Here the clk registers are
+# also shared out over the chains through the slices (see below).
 
 if {[info exists ::env(KEEP_SCAN_CHAINS)] && $::env(KEEP_SCAN_CHAINS)} {
   utl::info FLW 126 "scan chains kept from the start netlist"
@@ -92,6 +93,72 @@ proc scb_top_head_net {chain} {
   }
 }
 
+# the slice's scan output that drives a scan output port through buffers, as
+# the slice's pin and its net
+proc scb_top_slice_output {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+  while {$net ne "NULL"} {
+    set driver [scb_top_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock]} {
+      return [list $driver $net]
+    }
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  utl::error FLW 185 "scan_out\[$chain\] is driven by no slice"
+}
+
+# a new buffer drives a scan output port from the last flop of its chain
+proc scb_top_drive_port {chain net} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  $port disconnect
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  $buffer setLocation [$pin_box xMin] [expr {round(0.27 * $units)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+}
+
+# a chain's flops in order, from the first SI to the last QN
+proc scb_top_connect {net ordered} {
+  set block [ord::get_db_block]
+  foreach entry $ordered {
+    set flop [lindex $entry 0]
+    [$flop findITerm SI] connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      $output connect $net
+    }
+  }
+  return $net
+}
+
+# leaves in turn, each walked north and south in turn
+proc scb_top_walk {groups} {
+  set ordered {}
+  set turn 0
+  foreach group $groups {
+    set order [expr {$turn % 2 == 0 ? "-increasing" : "-decreasing"}]
+    lappend ordered {*}[lsort -real $order -index 3 $group]
+    incr turn
+  }
+  return $ordered
+}
+
 set chains {clk 16 mgmt_clk 17}
 set members [dict create clk {} mgmt_clk {}]
 foreach inst [$block getInsts] {
@@ -107,66 +174,138 @@ foreach inst [$block getInsts] {
   dict lappend members $root [list $inst [[$clock_pin getNet] getName] [expr {$x / $units}] [expr {$y / $units}]]
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# The clk registers of the top are shared out over the 17 chains of clk.
+# The 16 chains through the slices each take, after the slice, the leaves
+# nearest to the slice's scan output, about (N - L) / 17 flops, where N is
+# the top's clk flop count and L the length of a slice chain; chain 16 keeps
+# the rest. Every chain of clk is then about (16 L + N) / 17 long, and the
+# longest chain sets the shift time. The segment follows the slice, so that
+# every input of a slice keeps the net that the RTL gives it. Leaves that
+# hold a synchronizer stay in chain 16, so that no chain through a slice
+# ends on one. A slice chain holds 3,461 flops, as the slice's floorplan
+# check prints.
+set slice_chain 3461
+set slice_chains 16
+
 dict for {clock chain} $chains {
   set flops [dict get $members $clock]
   set head_net [scb_top_head_net $chain]
-
-  # leaves west to east, each walked north and south in turn
   set leaves [dict create]
   foreach entry $flops {
     dict lappend leaves [lindex $entry 1] $entry
   }
+
+  # leaf centres
+  set centres [dict create]
+  set shared {}
+  dict for {leaf entries} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    set synchronizer 0
+    foreach entry $entries {
+      set sum_x [expr {$sum_x + [lindex $entry 2]}]
+      set sum_y [expr {$sum_y + [lindex $entry 3]}]
+      if {[string match *sync/* [[lindex $entry 0] getName]]} {
+        set synchronizer 1
+      }
+    }
+    set count [llength $entries]
+    dict set centres $leaf [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    if {$clock eq "clk" && !$synchronizer} {
+      lappend shared $leaf
+    }
+  }
+
+  # the tail segments of the slice chains
+  set segments [dict create]
+  set outputs [dict create]
+  if {$clock eq "clk"} {
+    set segment_flops [expr {int(round(([llength $flops] - $slice_chain) / double($slice_chains + 1)))}]
+    set free [dict create]
+    foreach leaf $shared {
+      dict set free $leaf 1
+    }
+    set counts [dict create]
+    set goals [dict create]
+    for {set slice_chain_index 0} {$slice_chain_index < $slice_chains} {incr slice_chain_index} {
+      lassign [scb_top_slice_output $slice_chain_index] iterm net
+      dict set outputs $slice_chain_index [list $net $iterm]
+      set box [$iterm getBBox]
+      dict set goals $slice_chain_index [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+                                              [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+      dict set counts $slice_chain_index 0
+      dict set segments $slice_chain_index {}
+    }
+    # one leaf at a time to each chain in turn, the nearest free one
+    set open 1
+    while {$open && [dict size $free] > 0} {
+      set open 0
+      for {set index 0} {$index < $slice_chains} {incr index} {
+        if {[dict get $counts $index] >= $segment_flops || [dict size $free] == 0} {
+          continue
+        }
+        set open 1
+        lassign [dict get $goals $index] goal_x goal_y
+        set best ""
+        set best_distance 0.0
+        foreach leaf [dict keys $free] {
+          lassign [dict get $centres $leaf] centre_x centre_y
+          set distance [expr {abs($centre_x - $goal_x) + abs($centre_y - $goal_y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+          }
+        }
+        dict unset free $best
+        dict lappend segments $index $best
+        dict set counts $index [expr {[dict get $counts $index] + [llength [dict get $leaves $best]]}]
+      }
+    }
+  }
+
+  foreach entry $flops {
+    [[lindex $entry 0] findITerm SI] disconnect
+  }
+
+  # each tail segment, walked from the slice to the port, ends at the port
+  set taken [dict create]
+  dict for {index segment} $segments {
+    set rows {}
+    foreach leaf $segment {
+      lappend rows [list [lindex [dict get $centres $leaf] 1] $leaf]
+      dict set taken $leaf 1
+    }
+    set groups {}
+    foreach row [lsort -real -decreasing -index 0 $rows] {
+      lappend groups [dict get $leaves [lindex $row 1]]
+    }
+    set ordered [scb_top_walk $groups]
+    lassign [dict get $outputs $index] net iterm
+    scb_top_drive_port $index [scb_top_connect $net $ordered]
+    utl::info FLW 186 "chain $index: [llength $ordered] $clock flops on [llength $segment] clock nets after [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  # the chain of its own: the leaves left, west to east
   set ranked {}
   dict for {leaf entries} $leaves {
-    set sum 0.0
-    foreach entry $entries {
-      set sum [expr {$sum + [lindex $entry 2]}]
+    if {![dict exists $taken $leaf]} {
+      lappend ranked [list [lindex [dict get $centres $leaf] 0] $entries]
     }
-    lappend ranked [list [expr {$sum / [llength $entries]}] $entries]
   }
-  set ordered {}
-  set turn 0
+  set groups {}
   foreach group [lsort -real -index 0 $ranked] {
-    set order [expr {$turn % 2 == 0 ? "-increasing" : "-decreasing"}]
-    lappend ordered {*}[lsort -real $order -index 3 [lindex $group 1]]
-    incr turn
+    lappend groups [lindex $group 1]
   }
+  set ordered [scb_top_walk $groups]
 
   # A chain that ends on the first stage of a synchronizer fails the crossing
   # check, so such a flop trades places with the one before it.
   if {[string match */meta* [[lindex $ordered end 0] getName]]} {
     set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
   }
+  scb_top_drive_port $chain [scb_top_connect $head_net $ordered]
 
-  foreach entry $ordered {
-    [[lindex $entry 0] findITerm SI] disconnect
-  }
-  set net $head_net
-  foreach entry $ordered {
-    set flop [lindex $entry 0]
-    [$flop findITerm SI] connect $net
-    set output [$flop findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$flop getName]_scan"]
-      $output connect $net
-    }
-  }
-
-  # a new buffer drives the scan output from the last flop
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  $port disconnect
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  $buffer setLocation [$pin_box xMin] [expr {round(0.27 * $units)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set port_net [odb::dbNet_create $block "scan_out_$chain"]
-  [$buffer findITerm Y] connect $port_net
-  $port connect $port_net
-
-  utl::info FLW 183 "chain $chain: [llength $ordered] $clock flops on [dict size $leaves] clock nets"
+  utl::info FLW 183 "chain $chain: [llength $ordered] $clock flops on [llength $groups] clock nets"
 }
 utl::info FLW 184 "[scb_top_sweep_buffers] buffers left without loads removed"
 global_connect
