@@ -194,6 +194,7 @@ CHECK_FLAT_SLICE_SPEF = $(or $(CHECK_SLICE_SPEF),$(CHECKS)/slice/scb_slice.spef)
 check_flat = $(CHECK_PYTHON) checks/flat_timing.py --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) \
              --spef-top $(CHECK_FLAT_TOP_SPEF) --spef-block $(CHECK_FLAT_SLICE_SPEF) $(CHECK_FLAT_ESTIMATED) \
              --sdc constraints/scb_top_$(1).sdc $(addprefix --lib ,$(CHECK_LIBS_$(2))) \
+             $(if $(CHECK_FLAT_ESTIMATED),,--block-lib $(SLICE_BUILD)/views/scb_slice_$(2).lib) \
              --run '$(CHECK_TIMING)' --work $(CHECKS)/flat --name flat_$(1)_$(2)
 
 check-flat: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_FLAT_TOP_SPEF) $(CHECK_FLAT_SLICE_SPEF)
@@ -201,12 +202,20 @@ check-flat: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_FLAT_TOP_SPEF) $
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call check_flat,$(mode),$(corner)) || status=1;)) \
 	exit $$status
 
-# A clk period of 300 ps, a quarter of the real one.
+# A clk period of 300 ps, a quarter of the real one. On final layouts also
+# a port budget counted from a clock that reaches no register, for which the
+# top has no reference pin.
 check-flat-bad: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_FLAT_TOP_SPEF) $(CHECK_FLAT_SLICE_SPEF)
 	mkdir -p $(CHECKS)
 	$(call check_flat,func,slow) --period clk=300 --name flat_bad > $(CHECKS)/flat_bad.out; test $$? -eq 1
 	grep -q "CHECK flat_bad_setup -[0-9.]* 0 FAIL" $(CHECKS)/flat_bad.out
 	@echo "the flat timing check fails a clk period of 300 ps"
+ifeq ($(CHECK_FLAT_ESTIMATED),)
+	$(call check_flat,func,slow) --sdc tests/cases/flat_virtual_reference.sdc --name flat_bad_reference \
+	  > $(CHECKS)/flat_bad_reference.out; test $$? -eq 1
+	grep -q "CHECK flat_bad_reference_reference - - FAIL" $(CHECKS)/flat_bad_reference.out
+	@echo "the flat timing check fails a port budget without a reference pin"
+endif
 
 # pins of the two floorplan revisions
 # Each DEF can be given on the command line. The slice is compared from its

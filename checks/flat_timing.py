@@ -8,6 +8,36 @@ import sys
 
 import sta_run
 
+AT_MEAN = re.compile(r"\[at_mean_arrival\s+([^\s\]]+)\s*\]")
+WRITTEN_REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]+)\}\].*?-reference_pin (\[get_pins \{[^}]*\}\])")
+
+
+def reference_pins(path):
+    """Each clock's reference pin of the port delays in an SDC that the timer wrote."""
+    pins = {}
+    for line in open(path):
+        if not line.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        found = WRITTEN_REFERENCE.search(line)
+        if found:
+            pins.setdefault(found.group(1), set()).add(found.group(2))
+    return pins
+
+
+def referenced_sdc(source, pins, target):
+    """The constraints with each at_mean_arrival call replaced by its clock's reference pin.
+
+    Returns the clocks whose calls found no single pin."""
+    text = open(source).read()
+    unresolved = sorted({clock for clock in AT_MEAN.findall(text) if len(pins.get(clock, ())) != 1})
+    if unresolved:
+        return unresolved
+    text = AT_MEAN.sub(lambda found: f"[list -clock {found.group(1)} -reference_pin "
+                                     f"{next(iter(pins[found.group(1)]))}]", text)
+    with open(target, "w") as file:
+        file.write(text)
+    return []
+
 
 def block_instances(path, block):
     pattern = re.compile(rf"^\s*{re.escape(block)}\s+(\\?\S+)\s*\(")
@@ -23,6 +53,8 @@ def main():
     parser.add_argument("--spef-block", default="")
     parser.add_argument("--estimated", action="store_true", help="some of the SPEF files are estimates from placement")
     parser.add_argument("--lib", action="append", required=True, help="Liberty of one corner")
+    parser.add_argument("--block-lib", default="", help="the block's Liberty view at that corner, for the "
+                        "port budgets' reference once the clocks are propagated")
     parser.add_argument("--sdc", required=True, help="the top's constraints for one mode")
     parser.add_argument("--period", action="append", default=[], metavar="CLOCK=PS",
                         help="a period in place of the constraints' own")
@@ -31,7 +63,7 @@ def main():
     parser.add_argument("--name", default="flat")
     args = parser.parse_args()
 
-    absent = sta_run.missing(args.netlist + args.lib + [args.sdc, args.spef_top, args.spef_block])
+    absent = sta_run.missing(args.netlist + args.lib + [args.sdc, args.spef_top, args.spef_block, args.block_lib])
     if absent:
         print(f"CHECK {args.name} - - FAIL (cannot read {absent[0]})")
         return 1
@@ -55,11 +87,39 @@ def main():
     else:
         parasitics, propagated = "extracted parasitics, propagated clocks", 1
 
+    # With the tree built, the port budgets count from the mean arrival at the
+    # top's own registers, which a session with the blocks as Liberty views
+    # finds, as the sign-off does at the top; the flat session then reads the
+    # constraints with that reference pin.
+    sdc = os.path.abspath(args.sdc)
+    if propagated:
+        if not args.block_lib:
+            print(f"CHECK {args.name}_reference - - FAIL (the block's Liberty view is needed for the port budgets)")
+            return 1
+        written = os.path.abspath(os.path.join(args.work, f"{args.name}_top.sdc"))
+        reference = {
+            "CHECK_LIBS": [os.path.abspath(path) for path in args.lib + [args.block_lib]],
+            "CHECK_NETLIST": os.path.abspath(args.netlist[0]),
+            "CHECK_TOP": args.top,
+            "CHECK_SDC": sdc,
+            "CHECK_SPEF_TOP": os.path.abspath(args.spef_top),
+            "CHECK_WRITTEN_SDC": written,
+        }
+        script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_reference.tcl")
+        if sta_run.run(f"{args.name}_reference", script, reference, args.run, args.work) != 0:
+            return 1
+        sdc = os.path.abspath(os.path.join(args.work, f"{args.name}_referenced.sdc"))
+        unresolved = referenced_sdc(args.sdc, reference_pins(written), sdc)
+        if unresolved:
+            print(f"CHECK {args.name}_reference - - FAIL (no single reference pin for {', '.join(unresolved)} "
+                  f"in {written})")
+            return 1
+
     settings = {
         "CHECK_LIBS": [os.path.abspath(path) for path in args.lib],
         "CHECK_NETLISTS": [os.path.abspath(path) for path in args.netlist],
         "CHECK_TOP": args.top,
-        "CHECK_SDC": os.path.abspath(args.sdc),
+        "CHECK_SDC": sdc,
         "CHECK_PERIODS": periods,
         "CHECK_SPEF_TOP": os.path.abspath(args.spef_top) if args.spef_top else "",
         "CHECK_SPEF_BLOCK": os.path.abspath(args.spef_block) if args.spef_block else "",

@@ -254,7 +254,14 @@ are written from the DEF first, with the wires estimated from the placement.
        netlists, the top's SPEF and the slice's SPEF once for each
        ``u_slice<i>``. Each mode (``func``, ``shift``) is timed with the
        top's constraints at each corner (slow, fast), in a session of its
-       own, and the worst setup and hold paths are reported.
+       own, and the worst setup and hold paths are reported. The port
+       budgets count from the mean clock arrival at the top's own
+       registers, as the sign-off reads them at the top: a first session
+       reads the top with the slices as their Liberty views and writes the
+       constraints as resolved, and the flat session takes each clock's
+       reference pin from them. Linked flat, the slices' registers would
+       join the mean and move every port budget later, to a register
+       inside a slice (run 039).
      - slack at least 0
      - the typical corner, crosstalk, and nets that a SPEF lacks, which are
        timed without wire
@@ -300,8 +307,10 @@ derived again from the netlist instead.
        0.2% for the port registers
      - skew and port spread
    * - flat timing (``check-flat-bad``)
-     - a ``clk`` period of 300 ps in place of 1.25 ns
-     - negative setup slack
+     - a ``clk`` period of 300 ps in place of 1.25 ns; on final layouts
+       also ``tests/cases/flat_virtual_reference.sdc``, a port budget
+       counted from a clock that reaches no register
+     - negative setup slack; no reference pin for that clock
 
 Hand-off views
 --------------
