@@ -32,3 +32,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 029,scb_slice,signoff (release strip),51.4,0.0,7.8,12,0,14112.7,105cad2
 030,scb_top,signoff (release),106.5,0.0,13.0,0,0,4828.3,105cad2
 031,scb_top,signoff (release strip),135.5,0.0,6.9,2,0,5483.4,105cad2
+039,scb_top,signoff (balanced scan chains),61.2,0.0,7.5,1,0,4867.8,d198f32
+040,scb_top,signoff (balanced scan chains strip),107.2,0.0,16.7,1,0,5653.8,d198f32

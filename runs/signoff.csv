@@ -32,32 +32,32 @@ scb_slice_strip,wire_length_um,515660
 scb_top,bench_ack_rate_pct,100
 scb_top,bench_ack_to_rtx_cycles,14
 scb_top,bench_slice_op_rate_pct,49.6
-scb_top,cell_area_um2,4828.34
+scb_top,cell_area_um2,4867.8
 scb_top,core_area_um2,64780.7
 scb_top,die_area_um2,289877
 scb_top,excepted_endpoints,272
 scb_top,exceptions,14
-scb_top,hold_slack_ns,0.012957
+scb_top,hold_slack_ns,0.007504
 scb_top,max_delays_ns,21.25
 scb_top,period_ns,1.25
-scb_top,power_mw,252.379
-scb_top,setup_slack_ns,0.106524
+scb_top,power_mw,252.425
+scb_top,setup_slack_ns,0.061241
 scb_top,synth_cells,12912
 scb_top,timed_endpoints,31426
-scb_top,wire_length_um,1.00225e+06
+scb_top,wire_length_um,1.00928e+06
 scb_top_strip,bench_ack_rate_pct,100
 scb_top_strip,bench_ack_to_rtx_cycles,14
 scb_top_strip,bench_slice_op_rate_pct,49.6
-scb_top_strip,cell_area_um2,5483.39
+scb_top_strip,cell_area_um2,5653.76
 scb_top_strip,core_area_um2,64780.7
 scb_top_strip,die_area_um2,273846
 scb_top_strip,excepted_endpoints,272
 scb_top_strip,exceptions,14
-scb_top_strip,hold_slack_ns,0.006905
+scb_top_strip,hold_slack_ns,0.016707
 scb_top_strip,max_delays_ns,21.25
 scb_top_strip,period_ns,1.25
-scb_top_strip,power_mw,252.298
-scb_top_strip,setup_slack_ns,0.135546
+scb_top_strip,power_mw,252.625
+scb_top_strip,setup_slack_ns,0.107243
 scb_top_strip,synth_cells,12912
 scb_top_strip,timed_endpoints,31426
-scb_top_strip,wire_length_um,978836
+scb_top_strip,wire_length_um,1.00274e+06
