@@ -15,7 +15,10 @@ the interface description. These notes give what the chip's top level needs
 to build, place, connect, clock, power, test and reset the block. Both
 levels are signed off in both revisions, release 1.0 at 105cad2: the
 sign-off command said SIGNOFF PASS with ``--release`` in runs 028 to 031
-(release notes). The items that stay open are listed under Open items and
+(release notes). Since then the top's scan chains are balanced (d198f32),
+and both tops, rebuilt from that commit on the same slices, said SIGNOFF
+PASS in whole runs 039 and 040 (made with ``--record``, not ``--release``);
+the top's figures below are theirs. The items that stay open are listed under Open items and
 weaknesses. Every figure measured on a layout or in a sign-off run
 is kept in the table Figures at the end, and the text refers to it.
 
@@ -501,11 +504,13 @@ A slice mutant survives in each draw.
   ports alone, as the sign-off requires, so no test of it can catch them;
   the mutant bars are met with 29 of 30 and 19 of 20.
 
-The strip top's global route ends over capacity.
-  The strip top's final global route ends with two M4 edges one track over
-  the adjusted capacity, at x = 558.6 and 564.3 um, y = 42.8 to 45.6 um, in
-  the spine's middle beside the register port; the base top's ends with
-  none. The base top's stage report files still hold two markers of the
+The tops' global routes end over capacity.
+  Each top's final global route ends with one gcell edge over the adjusted
+  capacity (runs 039 and 040): base at x = 987.8 um, y = 53.0 um, strip at
+  x = 553.5 um, y = 42.8 um, both in the spine's upper band on a column of
+  M5 straps. The release's layouts ended with two in the strip top, at
+  x = 558.6 and 564.3 um in the spine's middle beside the register port,
+  and none in the base top, whose stage report files still hold two markers of the
   route after design repair, which the database keeps and each later route
   that stores none writes again; ``make grt-edges-top`` clears them and
   routes the final database again, and ``make grt-report-top`` prints the
@@ -525,9 +530,10 @@ The strip top's global route ends over capacity.
   there tips single edges over; a cure lowers that demand in the band or
   keeps supply wiring out of it. Cell padding of two sites and a trial
   strip top with the base's hold margin of 15 ps, on earlier builds, did
-  not cure it either. A grid change reopens
-  the tops' drop, DRC and timing sign-off, so it was left for a later
-  revision. Every edge over still has free tracks, and the detailed router
+  not cure it either, nor, with the balanced scan chains, placement
+  densities of 0.25 and 0.20 or a larger reserve in the band (run 039). A
+  grid change reopens the tops' drop, DRC and timing sign-off, so it was
+  left for a later revision. Every edge over still has free tracks, and the detailed router
   ends with no violation on both tops.
 
 Some figures are estimates.
@@ -545,8 +551,8 @@ The hold margin of the tops differs between the revisions.
   The strip top repairs hold with 30 ps kept over the limit, the base top
   with 15 ps. The strip top built with 15 ps missed hold by 6.1 ps at the
   fast corner on five scan inputs that run straight into the slices.
-  Where the flow and the sign-off part was read on the final strip top, on
-  the path from ``scan_in[6]`` into ``u_slice3``: the flow's final report
+  Where the flow and the sign-off part was read on the release's strip top,
+  on the path from ``scan_in[6]`` into ``u_slice3``: the flow's final report
   gives it +22.2 ps at the fast corner, and a timing query in OpenROAD on
   the sign-off's fast-corner extraction (the SDC of ``shift``) gives +7.4
   ps, as the sign-off's own report does (run 031). The data path is the same
@@ -569,22 +575,19 @@ The hold margin of the tops differs between the revisions.
   flow's splits it into many even sections; with equal totals the Elmore
   delay of that net is 43% larger (``flow/scb_top/spef_elmore.py``). The
   flow repairs hold on its own extraction, so the strip top keeps the larger
-  margin. The same spine feeds the slices in the base top, whose worst hold
-  path does not end at a slice.
-
-The scan chains are not balanced.
-  Chain 16 holds every ``clk`` register of the top (6,140 flops) and is
-  nearly twice as long as a slice chain (3,461), so it sets the shift time:
-  123 us a load at the ``shift`` mode's 20 ns, against 69 us for a slice
-  chain. Moving some of the top's registers to the head of the slice chains
-  would balance them with the same ports; it needs a new layout of both
-  tops and was not made in this release.
+  margin. The same spine feeds the slices in the base top. In the tops
+  rebuilt with the balanced scan chains the scan inputs still run straight
+  into the slices, and the worst hold path of each runs from a top register
+  into ``u_slice0``: +7.5 ps in base and +16.7 ps in strip (runs 039 and
+  040).
 
 Figures
 -------
 
-These are the figures of release 1.0, from the release runs 028 to 031 and
-the own checks on the same layouts (release clone, see the run records).
+The slice figures are those of release 1.0 (runs 028 and 029, release
+clone of 105cad2); the top figures are those of runs 039 and 040, on the tops
+rebuilt from d198f32 with the balanced scan chains on the same slices, and
+the own checks were run on these layouts (see the run records).
 
 .. list-table::
    :header-rows: 1
@@ -598,45 +601,45 @@ the own checks on the same layouts (release clone, see the run records).
      - +51.4 ps, +7.8 ps
      - 028, 029
    * - top setup slack, SS, and hold slack, FF
-     - +106.5 ps, +13.0 ps
-     - +135.5 ps, +6.9 ps
-     - 030, 031
+     - +61.2 ps, +7.5 ps
+     - +107.2 ps, +16.7 ps
+     - 039, 040
    * - flat setup and hold across the hierarchy, ``func``
      - +30.4 ps SS, +7.8 ps FF
      - +40.6 ps SS, +7.7 ps FF
-     - own check, release clone
+     - own check
    * - flat setup and hold across the hierarchy, ``shift``
-     - +14,394.8 ps SS, +7.8 ps FF
-     - +14,392.9 ps SS, +7.7 ps FF
-     - own check, release clone
+     - +14,365.0 ps SS, +7.8 ps FF
+     - +14,386.0 ps SS, +7.7 ps FF
+     - own check
    * - ``clk`` insertion at the top's registers, SS
-     - 464.9 to 502.0 ps, skew 37.1 ps
-     - 443.7 to 474.8 ps, skew 31.1 ps
-     - own check, release clone
+     - 467.2 to 501.5 ps, skew 34.4 ps
+     - 449.8 to 474.5 ps, skew 24.7 ps
+     - own check
    * - ``clk`` mean arrival at the top's port registers, SS
-     - 474.4 ps
-     - 451.5 ps
-     - own check, release clone
+     - 475.3 ps
+     - 455.8 ps
+     - own check
    * - ``clk`` arrival at the slice clock pins, SS
-     - 322.9 to 330.8 ps
-     - 303.1 to 310.3 ps
-     - own check, release clone
+     - 328.8 to 332.5 ps
+     - 280.6 to 286.4 ps
+     - own check
    * - ``clk`` insertion of the slice's own tree, SS
      - 200.0 to 219.3 ps, skew 19.3 ps
      - 191.5 to 209.4 ps, skew 17.9 ps
-     - own check, release clone
+     - own check
    * - ``mgmt_clk`` insertion, SS
-     - 50.1 to 50.9 ps
-     - 56.3 to 57.7 ps
-     - own check, release clone
+     - 50.0 to 50.9 ps
+     - 42.0 to 43.2 ps
+     - own check
    * - slice power, workload, TT *
      - 30.49 mW
      - 30.47 mW
      - 028, 029
    * - top power with the eight slices, workload, TT *
      - 252.4 mW
-     - 252.3 mW
-     - 030, 031
+     - 252.6 mW
+     - 039, 040
    * - slice static IR drop, VDD and VSS *
      - 0.495%, 0.370%
      - 0.484%, 0.350%
@@ -644,32 +647,36 @@ the own checks on the same layouts (release clone, see the run records).
    * - top static IR drop, VDD and VSS *
      - 1.219%, 1.140%
      - 1.225%, 1.139%
-     - 030, 031
+     - 039, 040
    * - top and slice drop added at the worst slice, VDD and VSS *
-     - 1.715%, 1.509%, both at ``u_slice0``
+     - 1.714%, 1.509%, both at ``u_slice0``
      - 1.709%, 1.489%, both at ``u_slice0``
-     - ``make check-ir-stack`` on 028 to 031
+     - ``make check-ir-stack`` on 028, 029, 039, 040
    * - pins compared by ``make check-pins``, and pins moved
      - slice 536, top 608
      - none moved, 8 of 8 slices placed alike from the south edge
-     - release clone
-   * - scan chain length, chains 0 to 15
-     - 3,461 flops, inverting
-     - 3,461 flops, inverting
-     - own check, release clone
+     - ``make check-pins`` on the layouts of 039 and 040
+   * - scan chain length, chains 0 to 15: the slice's 3,461 flops and a
+       segment of the top's 161 to 184
+     - 3,622 to 3,645 flops
+     - 3,622 to 3,645 flops
+     - own check
    * - scan chain length, chains 16 and 17
-     - 6,140 and 76 flops
-     - 6,140 and 76 flops
-     - own check, release clone
+     - 3,443 and 76 flops
+     - 3,443 and 76 flops
+     - own check
+   * - shift time of a load, longest chain, at 20 ns
+     - 72.9 us
+     - 72.9 us
+     - own check
    * - control outputs known after the resets are asserted
      - from edge 3
      - from edge 3
-     - own check, release clone
+     - own check
    * - top global route, gcell edges over the adjusted capacity at its end
-     - none
-     - 2, one track each
-     - ``make grt-edges-top`` on the release clone's ``5_1_grt.odb``,
-       run 034
+     - 1
+     - 1
+     - ``make grt-edges-top``, run 039
    * - DRC windows checked, slice and top, in the default draw
      - 57 of 285, 586 of 2,928
      - 54 of 270, 562 of 2,806
@@ -682,14 +689,14 @@ the own checks on the same layouts (release clone, see the run records).
    * - mutants caught, top, all and control
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
-     - 030, 031
+     - 039, 040
    * - slice utilization, routed
      - 51.55%
      - 55.66%
-     - own check, release clone
+     - own check
    * - standard cells, slice and top's own
-     - 50,859 and 34,484
-     - 51,603 and 42,687
-     - own check, release clone
+     - 50,859 and 34,581
+     - 51,603 and 42,298
+     - own check
 
 Figures marked * are estimates (Open items and weaknesses).

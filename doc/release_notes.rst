@@ -1,6 +1,34 @@
 Khardung-SCB release notes
 ==========================
 
+After release 1.0
+-----------------
+
+These commits follow the release; none changes the RTL (frozen at 9fa5317)
+or a slice layout.
+
+- d198f32 balances the scan chains: the restitch after the top's clock tree
+  shares the top's ``clk`` registers over the 17 chains of ``clk``, each
+  chain through a slice taking a segment of 161 to 184 of them after the
+  slice. The longest chain holds 3,645 flops (72.9 us a load at 20 ns)
+  against 6,140 (122.8 us) in release 1.0.
+- 6aea09f corrects the flat timing check: the port budgets count from the
+  top's own registers, as the sign-off reads them at the top, not from a
+  mean that the slices' registers join when they are linked flat.
+- Both tops rebuilt from d198f32 said ``SIGNOFF PASS`` in whole runs with
+  ``--record``: run 039 (base, +61.2 ps setup SS, +7.5 ps hold FF) and run
+  040 (strip, +107.2 and +16.7 ps); IR drop, power, coverage and mutants
+  stay as in release 1.0 (``runs/039_top_scan_balance.rst``). The own
+  checks, the pin comparison, the stacked IR drop and the hand-off views
+  passed on these layouts.
+- What was not run: ``make signoff`` from a clean checkout, and the tops'
+  runs with ``--release``. Runs 039 and 040 ran in a clone of d198f32 whose
+  build folder held the release build's slice layouts and slice runs (no
+  commit since 105cad2 changes their inputs).
+- The global route of each rebuilt top ends with one gcell edge over the
+  adjusted capacity (release 1.0: none in base, two in strip); the detailed
+  router ends clean.
+
 Release 1.0
 -----------
 

@@ -18,45 +18,60 @@ configurations, `scb_slice`, `scb_slice_strip`, `scb_top` and
 failed), the pin comparison of the two revisions, the stacked IR drop and
 the read-back of the hand-off views passed on the same layouts.
 `signoff/pending` is empty. What stays open is listed under Open below:
-sampled DRC, two global-route edges over capacity in the strip top that the
-detailed router resolves, the strip top's larger hold margin, one surviving
-slice mutant, the unbalanced scan chain 16, and the figures that are
-estimates. Release notes: `doc/release_notes.rst`; hand-off notes for the
-chip's top level: `doc/handoff.rst`. The tag `v1.0` marks the commit of the
-release records.
+sampled DRC, a global-route edge over the adjusted capacity in each top
+that the detailed router resolves, the strip top's larger hold margin, one
+surviving slice mutant, and the figures that are estimates. Release notes:
+`doc/release_notes.rst`; hand-off notes for the chip's top level:
+`doc/handoff.rst`. The tag `v1.0` marks the commit of the release records.
+
+**Since release 1.0: balanced scan chains (d198f32).** The top's `clk`
+registers are now shared out over the 17 chains of `clk`, each chain through
+a slice taking a segment of them after the slice, so that the longest chain
+holds 3,645 flops (72.9 us a load in `shift`) against 6,140 in release 1.0.
+Both tops were rebuilt from d198f32 and say `SIGNOFF PASS` in whole runs 039
+and 040, made with `--record`; the slices are unchanged and keep their
+release runs 028 and 029. Runs 039 and 040 were not made with `--release` or
+by `make signoff` from a clean checkout: they ran in a clone of d198f32
+whose build folder held the release build's slice layouts and runs, which no
+commit since 105cad2 changes. The flat timing check now counts the port
+budgets from the top's own registers, as the sign-off does (6aea09f). The
+top figures below are those of runs 039 and 040 (record
+`runs/039_top_scan_balance.rst`).
 
 ## Targets and results
 
-Figures are those of the release runs 028 to 031 and of the own checks on the
-same layouts, all built from 105cad2 in one fresh clone (run records in
-`runs/`). A figure marked * is an estimate: it rests on the SRAM's
+Slice figures are those of the release runs 028 and 029, built from 105cad2
+in one fresh clone; top figures are those of runs 039 and 040, on the tops
+rebuilt from d198f32 on those slices, and the own checks were run on these
+layouts (run records in `runs/`). A figure marked * is an estimate: it rests on the SRAM's
 typical-only timing view and fixed power, or, at the top, on the slice's
 abstract and Liberty views (see Estimates below).
 
 | target | limit | `base` | `strip` | run |
 |---|---|---|---|---|
-| ACKs accepted per 100 cycles, spread over the slices | at least 99 | 100 | 100 | sign-off bench, 028 to 031 |
-| operations per 100 cycles, one slice saturated | at least 49.5 | 49.6 | 49.6 | sign-off bench, 028 to 031 |
-| ACK port to retransmit request, no contention | at most 15 cycles | 14 | 14 | sign-off bench, 028 to 031 |
+| ACKs accepted per 100 cycles, spread over the slices | at least 99 | 100 | 100 | sign-off bench, 028, 029, 039, 040 |
+| operations per 100 cycles, one slice saturated | at least 49.5 | 49.6 | 49.6 | sign-off bench, 028, 029, 039, 040 |
+| ACK port to retransmit request, no contention | at most 15 cycles | 14 | 14 | sign-off bench, 028, 029, 039, 040 |
 | slice setup (SS) and hold (FF), routed, OCV | at least 0 | +39.1 ps, +8.3 ps * | +51.4 ps, +7.8 ps * | sign-off, 028 and 029 |
-| top setup (SS) and hold (FF), routed, OCV | at least 0 | +106.5 ps, +13.0 ps * | +135.5 ps, +6.9 ps * | sign-off, 030 and 031 |
-| flat setup (SS) and hold (FF) across the hierarchy, `func` | at least 0 | +30.4 ps, +7.8 ps * | +40.6 ps, +7.7 ps * | own check, release clone |
+| top setup (SS) and hold (FF), routed, OCV | at least 0 | +61.2 ps, +7.5 ps * | +107.2 ps, +16.7 ps * | sign-off, 039 and 040 |
+| flat setup (SS) and hold (FF) across the hierarchy, `func` | at least 0 | +30.4 ps, +7.8 ps * | +40.6 ps, +7.7 ps * | own check, layouts of 039 and 040 |
 | slice static IR drop, VDD and VSS | at most 1% | 0.495%, 0.370% * | 0.484%, 0.350% * | sign-off, 028 and 029 |
-| top static IR drop, VDD and VSS | at most 2% | 1.219%, 1.140% * | 1.225%, 1.139% * | sign-off, 030 and 031 |
-| top and slice drop added, worst slice, VDD and VSS | at most 3% | 1.715%, 1.509% * | 1.709%, 1.489% * | `make check-ir-stack` on 028 to 031 |
-| power on the sign-off workload, TT, slice and top with its slices | none set | 30.49 mW, 252.4 mW * | 30.47 mW, 252.3 mW * | sign-off, 028 to 031 |
-| DRC, LVS and routing | clean (DRC: no class beyond a stock block's) | clean | clean | sign-off, 028 to 031 |
+| top static IR drop, VDD and VSS | at most 2% | 1.219%, 1.140% * | 1.225%, 1.139% * | sign-off, 039 and 040 |
+| top and slice drop added, worst slice, VDD and VSS | at most 3% | 1.714%, 1.509% * | 1.709%, 1.489% * | `make check-ir-stack` on 028, 029, 039, 040 |
+| power on the sign-off workload, TT, slice and top with its slices | none set | 30.49 mW, 252.4 mW * | 30.47 mW, 252.6 mW * | sign-off, 028, 029, 039, 040 |
+| DRC, LVS and routing | clean (DRC: no class beyond a stock block's) | clean | clean | sign-off, 028, 029, 039, 040 |
 | DRC windows checked, slice and top (a draw; see Open) | none set | 57 of 285, 586 of 2,928 | 54 of 270, 562 of 2,806 | sign-off, 028 to 031; further draws passed: seeds 1 to 8 of each slice (032, 037), 1 to 5 of each top (033, 035, 037) |
 | die area, slice (goal) | at most 27,522.4 and 25,539.2 um2 | 27,522.4 um2 | 25,539.1 um2 | sign-off, 028 and 029 |
-| die area, top (goal) | at most 289,877.3 and 273,845.7 um2 | 289,877 um2 | 273,846 um2 | sign-off, 030 and 031 |
-| slice utilization, routed | 52% and 56% | 51.55% | 55.66% | own check, release clone |
-| top channels between slices | at most 12 um | 1.296 um | 1.296 um | own check, release clone |
-| SLVT share of cells, slice and top | at most 32% | 4.84%, 10.79% | 4.71%, 9.72% | own check, release clone |
-| clock skew at the registers, slice and top | at most 62.5 ps (5%) | 19.3 ps, 37.1 ps | 17.9 ps, 31.1 ps | own check, release clone |
-| pins moved from base to strip, slice (536) and top (608) | none | | none | `make check-pins`, release clone |
+| die area, top (goal) | at most 289,877.3 and 273,845.7 um2 | 289,877 um2 | 273,846 um2 | sign-off, 039 and 040 |
+| slice utilization, routed | 52% and 56% | 51.55% | 55.66% | own check |
+| top channels between slices | at most 12 um | 1.296 um | 1.296 um | own check |
+| SLVT share of cells, slice and top | at most 32% | 4.84%, 10.40% | 4.71%, 6.99% | own check |
+| clock skew at the registers, slice and top | at most 62.5 ps (5%) | 19.3 ps, 34.4 ps | 17.9 ps, 24.7 ps | own check |
+| pins moved from base to strip, slice (536) and top (608) | none | | none | `make check-pins` |
+| longest scan chain, and its shift time at 20 ns | none set | 3,645 flops, 72.9 us | 3,645 flops, 72.9 us | own scan check |
 | mutants caught, slice (all, control) | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off, 028 and 029 |
-| mutants caught, top (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off, 030 and 031 |
-| line and branch coverage, top bench | 90% | 99.2%, 98.5% | 99.2%, 98.5% | sign-off, 030 and 031 |
+| mutants caught, top (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off, 039 and 040 |
+| line and branch coverage, top bench | 90% | 99.2%, 98.5% | 99.2%, 98.5% | sign-off, 039 and 040 |
 | slice cells at synthesis | 54,000 planned (locked) | 38,248 | 38,248 | sign-off, 028 |
 
 The power of the workload has no limit in the requirements; it is given for
@@ -73,7 +88,7 @@ sign-off judges that it changes no logic and no pin (`[frozen]`).
 | level | `base` | `strip` | standard cells, `base` and `strip` |
 |---|---|---|---|
 | `scb_slice` | 149.904 x 183.600 um (680 rows) | 149.904 x 170.370 um (631 rows) | 50,859 and 51,603 routed |
-| `scb_top` | 1,211.76 x 239.22 um | 1,211.76 x 225.99 um | 34,484 and 42,687 of its own, routed |
+| `scb_top` | 1,211.76 x 239.22 um | 1,211.76 x 225.99 um | 34,581 and 42,298 of its own, routed |
 
 Each slice holds five SRAMs along its north edge and has all its pins on the
 south edge. The top's spine is 55.62 um (206 rows) in both revisions. The
@@ -92,11 +107,12 @@ are in `runs/`.
   the tops (76% and 77% of those wholly in the spine), as counted by
   `flow/drc_windows.py` (run 037); the other windows were not checked.
   Markers of the rules that stock blocks break too are not judged.
-- The strip top's global route ends with two M4 gcell edges one track over
-  the adjusted capacity, beside the register port in the spine's middle;
-  the base top's ends with none (`make grt-edges-top`, which clears the
-  database's old markers that the stage's report files carry). The detailed
-  router ends with no violation on both. Trials at global route (run 034,
+- Each top's global route ends with one gcell edge over the adjusted
+  capacity, in the spine's upper band (`make grt-edges-top`, which clears
+  the database's old markers that the stage's report files carry; runs 039
+  and 040). In release 1.0 the strip top's ended with two and the base
+  top's with none; the router says of each that it has free tracks left,
+  and the detailed router ends with no violation on both. Trials at global route (run 034,
   `make grt-trial-top`) traced it: the band of the spine where the long
   wires to the slices run stands within a track of its horizontal capacity,
   and every edge over sits on one of the spine's M5 straps, whose via
@@ -104,12 +120,14 @@ are in `runs/`.
   an edge over. No grid that keeps the rails joined cured both tops: M5
   straps at half the density, or the rails' straps on M3, cleared one top
   and moved edges to the other, or left no site for the strip top's port
-  clock gates. The grid was not changed in this release.
+  clock gates. The grid was not changed. With the balanced scan chains,
+  placement densities of 0.25 and 0.20 and a larger reserve in the band
+  did not cure it either (run 039).
 - The strip top repairs hold with 30 ps kept over the limit, the base top
   with 15 ps: built with 15 ps, the strip top missed hold by 6.1 ps at the
   fast corner in the sign-off on five scan inputs that run straight into
-  the slices, where the flow had read +15 ps. On the final strip top the
-  two part on the slices' clock, which arrives 19 ps later in the
+  the slices, where the flow had read +15 ps. On the release's strip top
+  the two part on the slices' clock, which arrives 19 ps later in the
   sign-off. Run 038 traced it to the extraction: with the same netlist,
   constraints and timer, the sign-off's SPEF alone puts the clock at
   `u_slice3/clk` 17.8 ps later than the flow's. The sign-off's extraction
@@ -117,7 +135,8 @@ are in `runs/`.
   most of its capacitance at the far end, where the flow's spreads it
   evenly over many; the Elmore delays differ by up to 53% at equal or up
   to 12% larger capacitance. The flow does not repair on the sign-off's
-  extraction, so the margin stays.
+  extraction, so the margin stays; the rebuilt strip top holds +16.7 ps in
+  the sign-off (run 040).
 - One slice mutant survives each draw: range SRAM 0 enabled on idle cycles
   (all modules), and a debug read that writes its word back (control). No
   test at the ports catches them: with either one, every port of the top
@@ -127,11 +146,6 @@ are in `runs/`.
   above `range_count`, which no stage reads; the second writes back the word
   already stored. The bench may not look inside the design, so neither is
   caught; the bars are met with 29 of 30 and 19 of 20.
-- Scan chain 16 holds every `clk` register of the top (6,140 flops), nearly
-  twice a slice chain (3,461), and sets the shift time: 123 us a load at the
-  `shift` mode's 20 ns, against 69 us for a slice chain. Balancing it needs
-  a change of the top's stitching and a new layout of both tops, which this
-  release does not make.
 
 ## Estimates
 
