@@ -488,7 +488,11 @@ The DRC is sampled.
   windows wholly below the SRAMs, and 1,593 of 2,928 windows of the base
   top and 1,488 of 2,806 of the strip top, 466 and 471 of the 610 wholly in
   the spine. The windows left out lie mostly over the SRAMs and, at the
-  tops, over the slices. Windows outside every draw were not checked.
+  tops, over the slices. The tops rebuilt with the balanced scan chains
+  (runs 039 and 040) passed the draw of their whole runs and seeds 1 and 2,
+  which together cover 1,078 of 2,928 windows of the base top and 992 of
+  2,806 of the strip top, 382 and 380 of the 610 in the spine (run 039).
+  Windows outside every draw were not checked.
   Markers of the rules that stock blocks break too are not judged.
 
 A slice mutant survives in each draw.
@@ -680,8 +684,9 @@ the own checks were run on these layouts (see the run records).
    * - DRC windows checked, slice and top, in the default draw
      - 57 of 285, 586 of 2,928
      - 54 of 270, 562 of 2,806
-     - 028 to 031; further draws passed: slice seeds 1 to 8 (032, 037),
-       top seeds 1 to 5 (033, 035, 037)
+     - 028, 029, 039, 040; further draws passed: slice seeds 1 to 8 (032,
+       037), rebuilt top seeds 1 and 2 (039); the release's tops passed
+       seeds 1 to 5 (033, 035, 037)
    * - mutants caught, slice, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20

@@ -28,6 +28,9 @@ or a slice layout.
 - The global route of each rebuilt top ends with one gcell edge over the
   adjusted capacity (release 1.0: none in base, two in strip); the detailed
   router ends clean.
+- The rebuilt tops passed DRC in the draw of their whole runs and with
+  seeds 1 and 2; the three draws cover 1,078 of 2,928 and 992 of 2,806
+  windows (run 039).
 
 Release 1.0
 -----------

@@ -180,6 +180,41 @@ Worst paths
   (at ``reg_rdata[12]``; every scan output more) and +39.0 ps in strip (at
   ``scan_out[0]``).
 
+Further DRC draws
+-----------------
+
+On each rebuilt top, ``signoff run signoff/CONFIG.toml --only drc --seed N
+-j 3 --out build/seeds/CONFIG_sN`` with seeds 1 and 2, four runs side by
+side at a lower priority. Each passed its ``drc`` check (3 of 3 items, no
+marker beyond the rules that stock blocks break too) and said ``SIGNOFF
+PARTIAL``, with ``drc`` its one check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - seed
+     - windows
+     - markers of stock rules, not judged
+     - time
+   * - ``scb_top``
+     - 1, 2
+     - 586 of 2,928 each
+     - 396,923; 386,419
+     - 130 and 126 min
+   * - ``scb_top_strip``
+     - 1, 2
+     - 562 of 2,806 each
+     - 369,715; 362,418
+     - 124 and 122 min
+
+Counted by ``flow/drc_windows.py`` (as in run 037) from the window files of
+the whole run and of both seeds, the three draws cover 1,078 of 2,928
+windows of the base top (382 of the 610 wholly in the spine, 63%) and 992
+of 2,806 of the strip top (380 of 610, 62%). The other windows of these
+layouts were not checked. The release's top layouts were covered by six
+draws each (run 037).
+
 Own checks on the same layouts
 ------------------------------
 

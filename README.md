@@ -60,7 +60,7 @@ abstract and Liberty views (see Estimates below).
 | top and slice drop added, worst slice, VDD and VSS | at most 3% | 1.714%, 1.509% * | 1.709%, 1.489% * | `make check-ir-stack` on 028, 029, 039, 040 |
 | power on the sign-off workload, TT, slice and top with its slices | none set | 30.49 mW, 252.4 mW * | 30.47 mW, 252.6 mW * | sign-off, 028, 029, 039, 040 |
 | DRC, LVS and routing | clean (DRC: no class beyond a stock block's) | clean | clean | sign-off, 028, 029, 039, 040 |
-| DRC windows checked, slice and top (a draw; see Open) | none set | 57 of 285, 586 of 2,928 | 54 of 270, 562 of 2,806 | sign-off, 028 to 031; further draws passed: seeds 1 to 8 of each slice (032, 037), 1 to 5 of each top (033, 035, 037) |
+| DRC windows checked, slice and top (a draw; see Open) | none set | 57 of 285, 586 of 2,928 | 54 of 270, 562 of 2,806 | sign-off, 028, 029, 039, 040; further draws passed: seeds 1 to 8 of each slice (032, 037), seeds 1 and 2 of each rebuilt top (039) |
 | die area, slice (goal) | at most 27,522.4 and 25,539.2 um2 | 27,522.4 um2 | 25,539.1 um2 | sign-off, 028 and 029 |
 | die area, top (goal) | at most 289,877.3 and 273,845.7 um2 | 289,877 um2 | 273,846 um2 | sign-off, 039 and 040 |
 | slice utilization, routed | 52% and 56% | 51.55% | 55.66% | own check |
@@ -104,8 +104,11 @@ are in `runs/`.
   and 037), all with no marker beyond the stock rules. Together the draws
   cover 170 of 285 and 162 of 270 windows of the slices (86% and 90% of
   those wholly below the SRAMs), and 1,593 of 2,928 and 1,488 of 2,806 of
-  the tops (76% and 77% of those wholly in the spine), as counted by
-  `flow/drc_windows.py` (run 037); the other windows were not checked.
+  the release's tops (76% and 77% of those wholly in the spine), as counted
+  by `flow/drc_windows.py` (run 037). The tops rebuilt for the balanced scan
+  chains passed the draw of their whole runs and seeds 1 and 2, which
+  together cover 1,078 of 2,928 and 992 of 2,806 windows (63% and 62% of
+  the spine; run 039). The other windows were not checked.
   Markers of the rules that stock blocks break too are not judged.
 - Each top's global route ends with one gcell edge over the adjusted
   capacity, in the spine's upper band (`make grt-edges-top`, which clears
@@ -176,8 +179,9 @@ minutes) and the slice bench lane (9 minutes) beside it. On d500290
 (105cad2 with records and documents added), it took 12 minutes on an
 idle machine (10 passed, 0 failed), 12 minutes again on ba840f3 (the
 later records, the route probe and the grid trials added; 10 passed, 0
-failed), and 13 minutes on 60a926b (runs 036 to 038 added; 10 passed, 0
-failed). `make model` runs the
+failed), 13 minutes on 60a926b (runs 036 to 038 added; 10 passed, 0
+failed), and 13 minutes on 7ed5283 (the balanced scan chains, the flat
+check's reference and runs 039 and 040; 10 passed, 0 failed). `make model` runs the
 Murphi models outside CI.
 
 `make signoff SIGNOFF_FLAGS=--release` builds every layout of both revisions
