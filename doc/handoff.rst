@@ -455,8 +455,9 @@ reset itself.
    ``pipe_valid`` are low, and words in flight are lost. The register port
    returns to idle with ``reg_ack`` low, and ``reg_ack`` and ``reg_error``
    are known from the third edge of ``mgmt_clk``.
-#. The resets are held low. The own reset check holds them for 16 edges of
-   ``mgmt_clk``.
+#. The resets are held low, ``rst_n`` for at least five ``clk`` cycles and
+   ``mgmt_rst_n`` for at least three ``mgmt_clk`` cycles. The own reset check
+   holds them for 16 edges of ``mgmt_clk``.
 #. ``rst_n`` rises. Each slice writes zero, a closed scoreboard, to all 256
    addresses of each of its SRAMs, one address in every write slot, which
    takes 512 ``clk`` cycles (640 ns at 800 MHz).

@@ -89,7 +89,7 @@ are high. A valid word stays stable until it is transferred.
    * - ``tx_smss``
      - in
      - 14
-     - the connection's SMSS, read only with open
+     - the connection's SMSS, 1 to 16,383, read only with open
    * - ``tx_tag``
      - in
      - 4
@@ -176,7 +176,8 @@ Registers marked core are answered by the core side across the crossing. A
 core access while the core is in reset or in its reset sweep is answered with
 ``reg_error`` set and has no effect. A write to a read-only register and an
 access to an unmapped address are answered with ``reg_error`` and have no
-effect. ``reg_rdata`` is zero on a write and on an error.
+effect. ``reg_rdata`` is zero on a write and on an error. Bits that a
+register does not define are ignored on write and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +205,10 @@ effect. ``reg_rdata`` is zero on a write and on an error.
      - core
      - RW
      - 0x7
-     - bit 0 ACK intake enable, bit 1 transmit intake enable, bit 2 rule 3
-       enable
+     - bit 0 ACK intake enable (while clear, ``ack_ready`` is low), bit 1
+       transmit intake enable (while clear, ``tx_ready`` is low), bit 2 rule 3
+       enable. Entries accepted before an intake is disabled are still
+       applied.
    * - 0x003
      - ``DBG_CMD``
      - core
@@ -213,7 +216,7 @@ effect. ``reg_rdata`` is zero on a write and on an error.
      -
      - debug read: index in bits [10:0], SRAM word in [14:12], lane in
        [17:16]. The write is acknowledged once the data is held in
-       ``DBG_DATA``.
+       ``DBG_DATA``. A read returns 0.
    * - 0x004
      - ``DBG_DATA``
      - core
@@ -270,8 +273,13 @@ effect. ``reg_rdata`` is zero on a write and on an error.
      - close, new data and retransmission events dropped on a closed
        scoreboard
 
-Counters are 32 bits and wrap. A debug read with an SRAM word above
-``1 + RANGES/2`` is answered with ``reg_error``.
+Counters are 32 bits and wrap. A read returns the count at one ``clk`` cycle
+between the request and the acknowledge. ``ACK_ACCEPTED``, ``TX_ACCEPTED``,
+``RTX_SENT`` and ``PIPE_SENT`` count a transfer on the third ``clk`` edge
+after it, and the other counters count an operation a few ``clk`` cycles after
+its slice applies it, so an operation still in flight may be counted or not. A
+debug read with an SRAM word above ``1 + RANGES/2`` is answered with
+``reg_error``.
 
 Slice ports
 -----------
@@ -386,6 +394,9 @@ Where requests meet
      - in operation order
    * - register access while the core is in reset or sweep
      - ``reg_error``, no effect
+   * - core register access as the sweep ends
+     - ``reg_error`` or the normal answer; an access that starts after
+       ``STATUS`` shows core ready is not refused for the sweep
    * - ``CONTROL`` write during traffic
      - takes effect on every operation admitted after the write is
        acknowledged; an operation admitted while the write is in progress may
@@ -397,6 +408,9 @@ Where requests meet
 
 Resets
 ------
+
+``rst_n`` is held low for at least five ``clk`` cycles and ``mgmt_rst_n`` for
+at least three ``mgmt_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -413,10 +427,10 @@ Resets
        after the crossing
    * - core reset during a register access
      - the access completes with ``reg_error``, or with data held since its
-       capture; held data is never cleared by a reset
+       capture; the answer held in the crossing is never cleared by a reset
    * - ``mgmt_rst_n`` low
      - the register port returns to idle with ``reg_ack`` low; the core side
        finishes any access in flight and drops its answer
    * - after either reset
-     - the management side starts no access until the acknowledge it sees is
-       low
+     - ``reg_req`` is low when ``mgmt_rst_n`` rises; the management side
+       starts no access until the acknowledge it sees is low

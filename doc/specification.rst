@@ -47,10 +47,11 @@ Sequence arithmetic
 -------------------
 
 Every sequence number is 32 bits and every comparison is made modulo 2^32.
-``a`` is before ``b`` when ``(a - b) mod 2^32`` has bit 31 set. ``max`` and
-``min`` below use this order. Every value held in a scoreboard lies between
-``snd_una`` and ``snd_nxt``, so the order is total over the values of one
-scoreboard as long as the send window is below 2^31 octets.
+``a`` is before ``b`` when ``(a - b) mod 2^32`` has bit 31 set, and ``a`` is
+after ``b`` when ``b`` is before ``a``. ``max`` and ``min`` below use this
+order. Every value held in a scoreboard lies between ``snd_una`` and
+``snd_nxt``, so the order is total over the values of one scoreboard as long
+as the send window is below 2^31 octets.
 
 ``high_rxt`` and ``high_req`` are exclusive ends: an octet ``s`` counts as
 retransmitted when ``s`` is before ``high_rxt``, and as requested when ``s``
@@ -771,14 +772,14 @@ Register port crossing
 
 The register port crosses to ``clk`` by a four-phase level handshake. Only the
 request and acknowledge levels pass through two-flop synchronizers
-(``scb_sync``). Address and write data stay stable while the request is high,
-and read data and error stay stable while the acknowledge is high, so the
-receiving side captures them only after the synchronized level has arrived.
-Every path from a holding register to the other domain is bounded by one
-``clk`` period (1.25 ns). The capture comes at least one period of the
-receiving clock after the level changes, and that period is never below
-1.25 ns, so the data have settled by then. Each reset is also synchronized
-into the other domain.
+(``scb_sync``). The management side's holding registers keep address and write
+data stable while its request to the core is high, and read data and error
+stay stable while the acknowledge is high, so the receiving side captures them
+only after the synchronized level has arrived. Every path from a holding
+register to the other domain is bounded by one ``clk`` period (1.25 ns). The
+capture comes at least one period of the receiving clock after the level
+changes, and that period is never below 1.25 ns, so the data have settled by
+then. Each reset is also synchronized into the other domain.
 
 Power
 -----
