@@ -147,6 +147,47 @@ proc scb_top_connect {net ordered} {
   return $net
 }
 
+# the flop behind a pin, through buffers and inverters
+proc scb_top_source_flop {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [scb_top_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $cell
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+# A chain that ends on a synchronizer stage that feeds another stage fails
+# the crossing check, because that stage then also drives a scan output. The
+# nearest flop before it that feeds no stage moves to the end of the chain.
+proc scb_top_guard_end {chain ordered first_stages} {
+  set last [expr {[llength $ordered] - 1}]
+  set index $last
+  while {$index >= 0 && [dict exists $first_stages [[lindex $ordered $index 0] getName]]} {
+    incr index -1
+  }
+  if {$index == $last} {
+    return $ordered
+  }
+  if {$index < 0} {
+    utl::error FLW 188 "chain $chain holds only first stages of synchronizers"
+  }
+  set entry [lindex $ordered $index]
+  utl::info FLW 189 "chain $chain: [[lindex $entry 0] getName] moved to the end, after [[lindex $ordered end 0] getName]"
+  return [linsert [lreplace $ordered $index $index] end $entry]
+}
+
 # leaves in turn, each walked north and south in turn
 proc scb_top_walk {groups} {
   set ordered {}
@@ -159,11 +200,32 @@ proc scb_top_walk {groups} {
   return $ordered
 }
 
+# synchronizers
+# The flops were made anew at the top when they became scan flops, so they
+# belong to no module here. The module instances remain, and a flop belongs
+# to the instance whose path begins its name. A module that was made unique
+# keeps its source name in the property original_name.
+set synchronizers [dict create]
+foreach modinst [$block getModInsts] {
+  set module [$modinst getMaster]
+  set original [odb::dbStringProperty_find $module original_name]
+  set name [expr {$original eq "NULL" ? [$module getName] : [$original getValue]}]
+  if {$name eq "scb_sync"} {
+    dict set synchronizers [$modinst getHierarchicalName] {}
+  }
+}
+
 set chains {clk 16 mgmt_clk 17}
 set members [dict create clk {} mgmt_clk {}]
+set synchronizer_flops [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
+  }
+  set parent [string range [$inst getName] 0 [expr {[string last / [$inst getName]] - 1}]]
+  if {[dict exists $synchronizers $parent]} {
+    dict lappend synchronizers $parent $inst
+    dict set synchronizer_flops [$inst getName] $parent
   }
   set clock_pin [$inst findITerm CLK]
   set root [scb_top_tree_root $clock_pin]
@@ -172,6 +234,25 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   dict lappend members $root [list $inst [[$clock_pin getNet] getName] [expr {$x / $units}] [expr {$y / $units}]]
+}
+
+# first stages, those that feed a flop of their own synchronizer
+set first_stages [dict create]
+dict for {path flops} $synchronizers {
+  set firsts {}
+  foreach flop $flops {
+    set source [scb_top_source_flop [$flop findITerm D]]
+    if {$source ne "" && [dict exists $synchronizer_flops [$source getName]] &&
+        [dict get $synchronizer_flops [$source getName]] eq $path} {
+      dict set first_stages [$source getName] 1
+      lappend firsts [$source getName]
+    }
+  }
+  if {[llength $firsts] == 0} {
+    utl::error FLW 187 "synchronizer $path has no first stage among [llength $flops] flops"
+  }
+  set leaves [lsort -unique [lmap flop $flops {[[$flop findITerm CLK] getNet] getName}]]
+  utl::info FLW 190 "synchronizer $path: [llength $flops] flops on [join $leaves {, }], first stage [join $firsts {, }]"
 }
 
 # The clk registers of the top are shared out over the 17 chains of clk.
@@ -205,7 +286,7 @@ dict for {clock chain} $chains {
     foreach entry $entries {
       set sum_x [expr {$sum_x + [lindex $entry 2]}]
       set sum_y [expr {$sum_y + [lindex $entry 3]}]
-      if {[string match *sync/* [[lindex $entry 0] getName]]} {
+      if {[dict exists $synchronizer_flops [[lindex $entry 0] getName]]} {
         set synchronizer 1
       }
     }
@@ -279,7 +360,7 @@ dict for {clock chain} $chains {
     foreach row [lsort -real -decreasing -index 0 $rows] {
       lappend groups [dict get $leaves [lindex $row 1]]
     }
-    set ordered [scb_top_walk $groups]
+    set ordered [scb_top_guard_end $index [scb_top_walk $groups] $first_stages]
     lassign [dict get $outputs $index] net iterm
     scb_top_drive_port $index [scb_top_connect $net $ordered]
     utl::info FLW 186 "chain $index: [llength $ordered] $clock flops on [llength $segment] clock nets after [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -296,13 +377,7 @@ dict for {clock chain} $chains {
   foreach group [lsort -real -index 0 $ranked] {
     lappend groups [lindex $group 1]
   }
-  set ordered [scb_top_walk $groups]
-
-  # A chain that ends on the first stage of a synchronizer fails the crossing
-  # check, so such a flop trades places with the one before it.
-  if {[string match */meta* [[lindex $ordered end 0] getName]]} {
-    set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
-  }
+  set ordered [scb_top_guard_end $chain [scb_top_walk $groups] $first_stages]
   scb_top_drive_port $chain [scb_top_connect $head_net $ordered]
 
   utl::info FLW 183 "chain $chain: [llength $ordered] $clock flops on [llength $groups] clock nets"
