@@ -98,7 +98,8 @@ Scoreboard state
      - the connection's SMSS
    * - ``dup_count``
      - 8
-     - duplicate ACKs since ``snd_una`` last moved, saturating at 255
+     - duplicate ACKs since ``snd_una`` last moved, saturating at 255, and
+       before the first ACK 1 once a retransmission has been reported
    * - ``range_count``
      - 4
      - ranges held, 0 to ``RANGES``
@@ -173,7 +174,10 @@ and the state is written back unchanged. On an open scoreboard:
 * close (``tx_op`` = 3) clears ``open`` and keeps every other field,
 * new data (``tx_op`` = 0) sets ``snd_nxt`` to ``max(snd_nxt, tx_seq_end)``,
 * a retransmission (``tx_op`` = 1) sets ``high_rxt`` to
-  ``max(high_rxt, tx_seq_end)``.
+  ``max(high_rxt, tx_seq_end)``. Before the first ACK (``una_known`` clear)
+  it sets ``high_rxt`` to ``tx_seq_end`` when ``dup_count`` is 0 and sets
+  ``dup_count`` to 1, so that ``high_rxt`` holds the end of the highest
+  retransmission reported since open.
 
 None of them produces an output.
 
@@ -185,13 +189,15 @@ An ACK whose ``ack_cum`` lies after ``snd_nxt`` is dropped and counted in
 ``ACK_DROP_CUM``. A dropped ACK leaves the state unchanged and produces no
 output. Otherwise the ACK is applied in these steps.
 
-1. Cumulative ACK. If ``una_known`` is clear, ``snd_una``, ``high_rxt``,
-   ``high_req`` and ``high_sack`` are set to ``ack_cum`` and ``una_known`` is
-   set. Otherwise, if ``ack_cum`` lies after ``snd_una``, ``snd_una`` is set
-   to ``ack_cum`` and ``dup_count`` is cleared. Otherwise, if ``ack_cum``
-   equals ``snd_una`` and ``ack_dup`` is set, ``dup_count`` is incremented up
-   to 255. An ``ack_cum`` before ``snd_una`` moves nothing, and its blocks are
-   still applied.
+1. Cumulative ACK. If ``una_known`` is clear, ``snd_una``, ``high_req`` and
+   ``high_sack`` are set to ``ack_cum``, ``high_rxt`` is set to ``ack_cum``
+   when ``dup_count`` is 0 and to ``max(high_rxt, ack_cum)`` when it is 1,
+   ``dup_count`` is cleared and ``una_known`` is set. Otherwise, if
+   ``ack_cum`` lies after ``snd_una``, ``snd_una`` is set to ``ack_cum`` and
+   ``dup_count`` is cleared. Otherwise, if ``ack_cum`` equals ``snd_una`` and
+   ``ack_dup`` is set, ``dup_count`` is incremented up to 255. An
+   ``ack_cum`` before ``snd_una`` moves nothing, and its blocks are still
+   applied.
 2. Floors. ``high_rxt``, ``high_req`` and ``high_sack`` are raised to at least
    the new ``snd_una``.
 3. Blocks. Blocks 0 to ``min(ack_sack_count, 4) - 1`` are taken. A block is
@@ -243,9 +249,11 @@ recovery has ended. Otherwise, with ``floor = max(high_rxt, high_req)``:
   ``high_req`` is set to the end of the request. The request covers the whole
   lost hole, and the scheduler cuts it into segments as its window allows.
 * Rule 3. When rule 1 finds nothing and rule 3 is enabled (``CONTROL``), the
-  lowest hole, the tail included, whose end lies after ``floor`` gives a
+  lowest hole other than the tail whose end lies after ``floor`` gives a
   request from ``max(hole start, floor)`` of at most ``smss`` octets, with
-  ``rtx_rule3`` set. ``high_req`` is not moved.
+  ``rtx_rule3`` set. ``high_req`` is not moved. The tail lies above
+  ``high_sack``, where RFC 6675 allows only the rescue retransmission of its
+  rule 4, which the block does not make.
 * Otherwise there is no request.
 
 A rule 3 candidate that the scheduler does not use is offered again by later

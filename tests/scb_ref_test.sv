@@ -82,7 +82,7 @@ module scb_ref_test;
 
     // declined rule 3 candidate, later found by rule 1
     tx(3, TX_OPEN, 10000, 1000, 1);
-    ack("decline 1", 3, 1000, 0, none, none, 1, 9000, 1, 1000, 1000, 1);
+    ack("decline 1", 3, 1000, 0, none, none, 1, 9000, 0);
     tx(3, TX_RETRANSMIT, 2000);
     ack("decline 2", 3, 1000, 1, {2000, 4000}, {3000, 5000}, 1, 8000, 1, 3000, 1000, 1);
     ack("decline 3", 3, 1000, 1, {4000}, {7000}, 1, 4000, 1, 3000, 1000, 0);
@@ -94,7 +94,7 @@ module scb_ref_test;
 
     // back-to-back duplicate ACKs request each lost hole once
     tx(9, TX_OPEN, 20000, 1000, 2);
-    ack("dup 0", 9, 10000, 0, none, none, 1, 10000, 1, 10000, 1000, 1);
+    ack("dup 0", 9, 10000, 0, none, none, 1, 10000, 0);
     starts = {11000, 13000, 15000};
     ends = {12000, 14000, 16000};
     ack("dup 1", 9, 10000, 1, starts, ends, 1, 6000, 1, 10000, 1000, 0);
@@ -111,7 +111,7 @@ module scb_ref_test;
     tx(17, TX_OPEN, 32'h0000_0800, 512, 3);
     starts = {32'hFFFF_E000, 32'h0000_0900, 32'h0000_0400, 32'hFFFF_E000};
     ends = {32'hFFFF_F200, 32'h0000_0A00, 32'h0000_0200, 32'hFFFF_EF00};
-    ack("wrap 1", 17, 32'hFFFF_F000, 0, starts, ends, 1, 5632, 1, 32'hFFFF_F200, 512, 1);
+    ack("wrap 1", 17, 32'hFFFF_F000, 0, starts, ends, 1, 5632, 0);
     expect_value("wrap ignored", model.counters[BLOCK_IGNORED], 3);
     starts = {32'hFFFF_FE00, 32'hFFFF_FE00, 32'h0000_0300, 32'h0000_0500};
     ends = {32'h0000_0100, 32'h0000_0100, 32'h0000_0400, 32'h0000_0600};
@@ -120,15 +120,30 @@ module scb_ref_test;
     ack("wrap 3", 17, 32'h0000_0200, 0, none, none, 1, 1024, 1, 32'h200, 256, 1);
     expect_value("wrap ranges", model.lane(17, 1, 3) >> 22 & 4'hf, 2);
 
-    // tail loss offered by rule 3
+    // tail loss, above high_sack, is not offered by rule 3
     tx(25, TX_OPEN, 10000, 1000, 4);
     ack("tail 1", 25, 1000, 0, {2000}, {9000}, 1, 1000, 1, 1000, 1000, 0);
     tx(25, TX_RETRANSMIT, 2000);
-    ack("tail 2", 25, 9000, 0, none, none, 1, 1000, 1, 9000, 1000, 1);
+    ack("tail 2", 25, 9000, 0, none, none, 1, 1000, 0);
+
+    // rule 3 never offers octets above high_sack
+    tx(560, TX_OPEN, 10000, 1000, 1);
+    ack("above high_sack 1", 560, 1000, 0, none, none, 1, 9000, 0);
+    tx(560, TX_RETRANSMIT, 2000);
+    ack("above high_sack 2", 560, 1000, 1, {2000}, {3000}, 1, 9000, 0);
+
+    // a retransmission before the first ACK is kept in high_rxt
+    tx(478, TX_OPEN, 10000, 1000, 1);
+    tx(478, TX_RETRANSMIT, 2000);
+    expect_value("early retransmission high_rxt", model.lane(478, 0, 2), 2000);
+    ack("early retransmission", 478, 1000, 0, {2000, 4000, 6000}, {3000, 5000, 7000}, 1, 6000, 1,
+        3000, 1000, 1);
+    expect_value("early retransmission kept", model.lane(478, 0, 2), 2000);
+    expect_value("early retransmission dup_count", model.lane(478, 1, 3) >> 14 & 8'hff, 0);
 
     // more ranges than held
     tx(33, TX_OPEN, 100000, 100, 5);
-    ack("limit 0", 33, 0, 0, none, none, 1, 100000, 1, 0, 100, 1);
+    ack("limit 0", 33, 0, 0, none, none, 1, 100000, 0);
     for (int round = 0; 4 * round < RANGES + 2; round++) begin
       starts = {};
       ends = {};
@@ -153,11 +168,11 @@ module scb_ref_test;
 
     // burst loss, requests cut to 65535 octets
     tx(41, TX_OPEN, 200000, 1460, 6);
-    ack("burst 0", 41, 0, 0, none, none, 1, 200000, 1, 0, 1460, 1);
+    ack("burst 0", 41, 0, 0, none, none, 1, 200000, 0);
     ack("burst 1", 41, 0, 1, {150000}, {160000}, 1, 40000, 1, 0, 65535, 0);
     ack("burst 2", 41, 0, 1, {150000}, {160000}, 1, 40000, 1, 65535, 65535, 0);
     ack("burst 3", 41, 0, 1, {150000}, {160000}, 1, 40000, 1, 131070, 18930, 0);
-    ack("burst 4", 41, 0, 1, {150000}, {160000}, 1, 40000, 1, 160000, 1460, 1);
+    ack("burst 4", 41, 0, 1, {150000}, {160000}, 1, 40000, 0);
 
     // SMSS held per connection
     tx(49, TX_OPEN, 28960, 1448, 7);
@@ -171,7 +186,7 @@ module scb_ref_test;
     expect_value("tx dropped", model.counters[TX_DROP_CLOSED], 1);
     tx(65, TX_OPEN, 5000, 1000, 9);
     ack("cum beyond", 65, 5001, 0, none, none, 0, 0);
-    ack("first", 65, 1000, 0, none, none, 1, 4000, 1, 1000, 1000, 1);
+    ack("first", 65, 1000, 0, none, none, 1, 4000, 0);
     ack("recovered", 65, 5000, 0, none, none, 1, 0, 0);
     tx(65, TX_NEW, 9000);
     ack("after recovery", 65, 5000, 1, {6000}, {9000}, 1, 0, 0);
