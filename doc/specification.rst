@@ -935,11 +935,32 @@ start an operation on at least 49.5% of cycles.
 RTL freeze and proposed outlines
 --------------------------------
 
-The RTL is frozen at commit 9fa5317. The last change before the freeze took
-the internal invariant assertions out of the RTL, because the gate-level runs
-of the sign-off start every register at random and those assertions read
-registers before the reset had acted. Later changes to the function are made
-as ECOs on the frozen design.
+The RTL was frozen for layout at commit 9fa5317. A change to the function
+after the freeze is laid out either as an ECO on the frozen design or by a new
+run of every layout of both revisions from the changed sources. The current
+layouts are new runs from the current sources.
+
+The RTL holds internal invariant assertions for simulation alone:
+
+* ``slice_intake``: the intake FIFO holds at most ``CREDITS`` operations, one
+  debug read is in the slice at a time, and no operation arrives before
+  ``credit_ready``.
+* ``slice_out``: the retransmit and pipe FIFOs never overflow, and a returned
+  output credit never takes the count above ``OUT_CREDITS``.
+* ``top_ack_in`` and ``top_tx_in``: the skid entry is free whenever ready is
+  high.
+* ``top_admit``: no slice holds more than ``CREDITS`` admission credits, and a
+  pop comes only with valid.
+* ``top_merge``: no merge input FIFO or skid entry overflows, and the port
+  credits never exceed ``PORT_DEPTH``.
+
+They stand under ```ifndef SYNTHESIS``, which synthesis defines, so no netlist
+holds them. Each waits until its module's synchronized reset has been
+asserted at a clock edge after the first, because the gate-level runs of the
+sign-off start every register at random. The sign-off's RTL bench and its
+gate-level runs check them: the slice's runs simulate the top's modules as
+RTL around the slice's netlist, and the top's runs simulate the slices as RTL
+inside the top's netlist.
 
 The routed slice of run 009 holds 7,168.8 um2 of standard cells (52,253
 cells, with about 8,600 hold buffers at the SRAM inputs, the input ports and
