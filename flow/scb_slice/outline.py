@@ -147,6 +147,14 @@ def main():
         taps = tap_count(width, height, channels) * sizes["TAPCELL_ASAP7_75t_L"]
         used = logic + taps + sram_area
         height = math.floor(used / target / width / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
+
+    # The outline set at the RTL freeze stays when the netlist changes later,
+    # because the top's floorplan and the die area limits rest on it.
+    if "SLICE_ROWS" in settings:
+        height = int(settings["SLICE_ROWS"]) * ROW_HEIGHT
+        taps = tap_count(width, height, channels) * sizes["TAPCELL_ASAP7_75t_L"]
+        used = logic + taps + sram_area
+        print(f"outline held at {settings['SLICE_ROWS']} rows")
     utilization = used / (width * height)
     sram_y = math.floor((height - SRAM_HEIGHT) / M4_PITCH + 1e-9) * M4_PITCH
 
