@@ -967,7 +967,8 @@ cells, with about 8,600 hold buffers at the SRAM inputs, the input ports and
 the scan paths) and 111 um2 of taps, against 5,408.9 um2 at synthesis. That
 was 54.7% of the first outline, so the growth allowance of the outline script
 was raised from 10% to the measured 23%. The outlines it then gives from the
-frozen netlist are proposed for both revisions.
+frozen netlist are proposed for both revisions, and the flow holds the slice
+at their rows (``SLICE_ROWS``) for every later netlist.
 
 .. list-table:: Proposed outlines from the frozen netlist
    :header-rows: 1
