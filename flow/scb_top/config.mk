@@ -54,6 +54,7 @@ export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 
 # clock tree
 # BUFx12f in LVT builds the tree, as it does in the slice. Its drive carries

@@ -59,7 +59,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(SYNTH_STAMPS)/top_synth.sha
 # floorplan and placement
 TOP_SCRIPTS = flow/scb_top/config.mk flow/common/scan_swap.tcl \
               $(addprefix flow/scb_top/,floorplan.tcl layout.tcl macros.tcl pins.tcl pdn.tcl tapcell.tcl \
-                scan_stitch.tcl layer_rc.tcl fastroute.tcl placed_report.tcl picture.tcl) \
+                scan_stitch.tcl port_buffers.tcl layer_rc.tcl fastroute.tcl placed_report.tcl picture.tcl) \
               $(TOP_SLICE_LEF) $(SCB_SLICE_LIB_SLOW) $(SCB_SLICE_LIB_FAST)
 
 $(TOP_SLICE_LEF): $(SCB_SLICE_LEF) flow/scb_top/slice_lef.py
