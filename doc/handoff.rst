@@ -12,14 +12,13 @@ the power grid.
 
 The function, the ports and the registers are given in the specification and
 the interface description. These notes give what the chip's top level needs
-to build, place, connect, clock, power, test and reset the block. Both
-levels are signed off in both revisions, release 1.0 at 105cad2: the
-sign-off command said SIGNOFF PASS with ``--release`` in runs 028 to 031
-(release notes). Since then the top's scan chains are balanced (d198f32),
-and both tops, rebuilt from that commit on the same slices, said SIGNOFF
-PASS in whole runs 039 and 040 (made with ``--record``, not ``--release``);
-the top's figures below are theirs. The items that stay open are listed under Open items and
-weaknesses. Every figure measured on a layout or in a sign-off run
+to build, place, connect, clock, power, test and reset the block. The
+slice is signed off in both revisions and the top in base from the current
+sources: the sign-off command said SIGNOFF PASS in runs 041 to 043, made
+with ``--record`` (release notes). The strip top is not signed off: run 044
+failed its port buffer check, and run 045 on the mended layout had not
+ended; its figures below are those of run 044. The items that stay open
+are listed under Open items and weaknesses. Every figure measured on a layout or in a sign-off run
 is kept in the table Figures at the end, and the text refers to it.
 
 Building
@@ -478,31 +477,21 @@ Open items and weaknesses
 The DRC is sampled.
   The sign-off command runs the deck on a draw of a fifth of the die's 10 um
   windows, favouring those with more signal wire, and ``--seed`` draws
-  others. On each slice layout, runs with ``--only drc`` and seeds 1 to 8,
-  each with its own ``--out``, passed as well (runs 032 and 037), so that
-  nine draws of 57 (base) and 54 (strip) windows each were checked. Each
-  top layout passed the draw of its whole run (586 of 2,928 windows in
-  base, 562 of 2,806 in strip) and runs with seeds 1 to 5 (runs 033, 035
-  and 037). Counted from the runs' window files (``flow/drc_windows.py``,
-  run 037), the draws together cover 170 of 285 windows of the base slice
-  and 162 of 270 of the strip slice, 129 of the 150 and 121 of the 135
-  windows wholly below the SRAMs, and 1,593 of 2,928 windows of the base
-  top and 1,488 of 2,806 of the strip top, 466 and 471 of the 610 wholly in
-  the spine. The windows left out lie mostly over the SRAMs and, at the
-  tops, over the slices. The tops rebuilt with the balanced scan chains
-  (runs 039 and 040) passed the draw of their whole runs and seeds 1 and 2,
-  which together cover 1,078 of 2,928 windows of the base top and 992 of
-  2,806 of the strip top, 382 and 380 of the 610 in the spine (run 039).
-  Windows outside every draw were not checked.
-  Markers of the rules that stock blocks break too are not judged.
+  others. The current layouts passed the draw of their whole runs: 57 of 285
+  windows of the base slice, 54 of 270 of the strip slice, 586 of 2,928 of
+  the base top and no draw yet of 2,806 of the strip top. Windows outside the
+  draws were not checked; they lie mostly over the SRAMs and, at the tops,
+  over the slices. Markers of the rules that stock blocks break too are not
+  judged.
 
 A slice mutant survives in each draw.
   The mutant that keeps range SRAM 0 enabled on idle cycles (all modules)
   and the one that lets a debug read write its word back (control set) are
-  not caught (runs 028 and 029). Run 036 built the bench on the sign-off's
-  mutated design and printed every port of the top at every clock edge of
-  the ten bench runs: with either mutant the values were the same, line for
-  line, as without. The first writes the last word again on idle cycles,
+  not caught (runs 041 and 042). Run 036 built the bench on the sign-off's
+  mutated design, before the current changes to the function (neither
+  mutated line changed since), and printed every port of the top at every
+  clock edge of the ten bench runs: with either mutant the values were the
+  same, line for line, as without. The first writes the last word again on idle cycles,
   which changes a stored word only after a reset sweep, and then only
   ranges at or above ``range_count``, which no stage reads; the second
   writes back the word already stored. The bench sees the design at its
@@ -510,36 +499,20 @@ A slice mutant survives in each draw.
   the mutant bars are met with 29 of 30 and 19 of 20.
 
 The tops' global routes end over capacity.
-  Each top's final global route ends with one gcell edge over the adjusted
-  capacity (runs 039 and 040): base at x = 987.8 um, y = 53.0 um, strip at
-  x = 553.5 um, y = 42.8 um, both in the spine's upper band on a column of
-  M5 straps. The release's layouts ended with two in the strip top, at
-  x = 558.6 and 564.3 um in the spine's middle beside the register port,
-  and none in the base top, whose stage report files still hold two markers of the
-  route after design repair, which the database keeps and each later route
-  that stores none writes again; ``make grt-edges-top`` clears them and
-  routes the final database again, and ``make grt-report-top`` prints the
-  last table. Every edge over, in the final routes and in routes from
-  scratch, lies in the spine's upper band, where the long repeated wires to
-  the slices run on M4, and has one of the spine's M5 straps in its gcells,
-  with the rails' via stacks to M5, whose M4 landings take horizontal
-  tracks. Trials at global route (run 034, ``make grt-trial-top``) confirm
-  it: without the rails' connection to M5 neither top has an edge over;
-  with the M5 straps at twice the pitch the strip top keeps one and the base
-  top gets three; with the rails' straps on M3, joined to M6, the base top
-  has none but the strip top stops in detailed placement, since the M3
-  supply wiring leaves no site for the register ports' clock gates, and
-  with those straps at twice the pitch the strip top has none and the base
-  top three, in the row of an M6 strap. The band's horizontal demand stands
-  within a track of its capacity, and whichever supply wiring takes tracks
-  there tips single edges over; a cure lowers that demand in the band or
-  keeps supply wiring out of it. Cell padding of two sites and a trial
-  strip top with the base's hold margin of 15 ps, on earlier builds, did
-  not cure it either, nor, with the balanced scan chains, placement
-  densities of 0.25 and 0.20 or a larger reserve in the band (run 039). A
-  grid change reopens the tops' drop, DRC and timing sign-off, so it was
-  left for a later revision. Every edge over still has free tracks, and the detailed router
-  ends with no violation on both tops.
+  The strip top's final global route ends with one gcell edge over the
+  adjusted capacity and the base top's with none; routes from scratch give
+  three in each (``make grt-edges-top``, which clears the database's old
+  markers and routes the final database again). Every edge over lies in the
+  spine's upper band, where the long repeated wires to the slices run on M4,
+  and has one of the spine's M5 straps in its gcells, with the rails' via
+  stacks to M5, whose M4 landings take horizontal tracks. Trials at global
+  route (runs 034 and 039, ``make grt-trial-top``) confirm it: without the
+  rails' connection to M5 neither top has an edge over, and no grid that
+  keeps the rails joined, nor cell padding, placement density or a larger
+  reserve in the band, cured both tops. A grid change reopens the tops'
+  drop, DRC and timing sign-off, so it was left for a later revision. Every
+  edge over still has free tracks, and the detailed router ends with no
+  violation on both tops.
 
 Some figures are estimates.
   The SRAM (``fakeram_256x128``) has a typical timing view alone, which every
@@ -580,19 +553,13 @@ The hold margin of the tops differs between the revisions.
   flow's splits it into many even sections; with equal totals the Elmore
   delay of that net is 43% larger (``flow/scb_top/spef_elmore.py``). The
   flow repairs hold on its own extraction, so the strip top keeps the larger
-  margin. The same spine feeds the slices in the base top. In the tops
-  rebuilt with the balanced scan chains the scan inputs still run straight
-  into the slices, and the worst hold path of each runs from a top register
-  into ``u_slice0``: +7.5 ps in base and +16.7 ps in strip (runs 039 and
-  040).
+  margin. The same spine feeds the slices in the base top.
 
 Figures
 -------
 
-The slice figures are those of release 1.0 (runs 028 and 029, release
-clone of 105cad2); the top figures are those of runs 039 and 040, on the tops
-rebuilt from d198f32 with the balanced scan chains on the same slices, and
-the own checks were run on these layouts (see the run records).
+The figures are those of runs 041 to 044 and of the own checks on their
+layouts (record ``runs/041_rfc6675_mend.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -602,107 +569,105 @@ the own checks were run on these layouts (see the run records).
      - ``strip``
      - run
    * - slice setup slack, SS, and hold slack, FF
-     - +39.1 ps, +8.3 ps
-     - +51.4 ps, +7.8 ps
-     - 028, 029
+     - +40.7 ps, +8.3 ps
+     - +83.2 ps, +8.3 ps
+     - 041, 042
    * - top setup slack, SS, and hold slack, FF
-     - +61.2 ps, +7.5 ps
-     - +107.2 ps, +16.7 ps
-     - 039, 040
+     - +140.9 ps, +11.8 ps
+     - +120.5 ps, +4.8 ps
+     - 043, 044
    * - flat setup and hold across the hierarchy, ``func``
-     - +30.4 ps SS, +7.8 ps FF
-     - +40.6 ps SS, +7.7 ps FF
+     - +30.9 ps SS, +9.2 ps FF
+     - +73.1 ps SS, +8.7 ps FF
      - own check
    * - flat setup and hold across the hierarchy, ``shift``
-     - +14,365.0 ps SS, +7.8 ps FF
-     - +14,386.0 ps SS, +7.7 ps FF
+     - +14,421.2 ps SS, +9.2 ps FF
+     - +14,372.6 ps SS, +8.7 ps FF
      - own check
    * - ``clk`` insertion at the top's registers, SS
-     - 467.2 to 501.5 ps, skew 34.4 ps
-     - 449.8 to 474.5 ps, skew 24.7 ps
+     - 449.5 to 482.9 ps, skew 33.3 ps
+     - 457.1 to 487.5 ps, skew 30.4 ps
      - own check
    * - ``clk`` mean arrival at the top's port registers, SS
-     - 475.3 ps
-     - 455.8 ps
+     - 458.2 ps
+     - 477.2 ps
      - own check
    * - ``clk`` arrival at the slice clock pins, SS
-     - 328.8 to 332.5 ps
-     - 280.6 to 286.4 ps
+     - 298.9 to 303.1 ps
+     - 309.8 to 314.3 ps
      - own check
    * - ``clk`` insertion of the slice's own tree, SS
-     - 200.0 to 219.3 ps, skew 19.3 ps
-     - 191.5 to 209.4 ps, skew 17.9 ps
+     - 188.0 to 203.1 ps, skew 15.1 ps
+     - 192.4 to 213.6 ps, skew 21.2 ps
      - own check
    * - ``mgmt_clk`` insertion, SS
-     - 50.0 to 50.9 ps
-     - 42.0 to 43.2 ps
+     - 51.2 to 53.2 ps
+     - 52.5 to 54.0 ps
      - own check
    * - slice power, workload, TT *
-     - 30.49 mW
-     - 30.47 mW
-     - 028, 029
+     - 30.41 mW
+     - 30.48 mW
+     - 041, 042
    * - top power with the eight slices, workload, TT *
-     - 252.4 mW
-     - 252.6 mW
-     - 039, 040
+     - 251.6 mW
+     - 252.2 mW
+     - 043, 044
    * - slice static IR drop, VDD and VSS *
-     - 0.495%, 0.370%
-     - 0.484%, 0.350%
-     - 028, 029
+     - 0.489%, 0.365%
+     - 0.434%, 0.311%
+     - 041, 042
    * - top static IR drop, VDD and VSS *
-     - 1.219%, 1.140%
-     - 1.225%, 1.139%
-     - 039, 040
+     - 1.217%, 1.138%
+     - not given
+     - 043, 044
    * - top and slice drop added at the worst slice, VDD and VSS *
-     - 1.714%, 1.509%, both at ``u_slice0``
-     - 1.709%, 1.489%, both at ``u_slice0``
-     - ``make check-ir-stack`` on 028, 029, 039, 040
+     - 1.706%, 1.503%, both at ``u_slice0``
+     - not given
+     - ``make check-ir-stack`` on 041 to 044
    * - pins compared by ``make check-pins``, and pins moved
      - slice 536, top 608
      - none moved, 8 of 8 slices placed alike from the south edge
-     - ``make check-pins`` on the layouts of 039 and 040
+     - ``make check-pins`` on the layouts of 041 to 044
    * - scan chain length, chains 0 to 15: the slice's 3,461 flops and a
-       segment of the top's 161 to 184
-     - 3,622 to 3,645 flops
-     - 3,622 to 3,645 flops
+       segment of the top's 162 to 177
+     - 3,623 to 3,638 flops
+     - 3,623 to 3,638 flops
      - own check
    * - scan chain length, chains 16 and 17
-     - 3,443 and 76 flops
-     - 3,443 and 76 flops
+     - 3,404 and 76 flops
+     - 3,404 and 76 flops
      - own check
    * - shift time of a load, longest chain, at 20 ns
-     - 72.9 us
-     - 72.9 us
+     - 72.8 us
+     - 72.8 us
      - own check
    * - control outputs known after the resets are asserted
      - from edge 3
      - from edge 3
      - own check
    * - top global route, gcell edges over the adjusted capacity at its end
+     - 0
      - 1
-     - 1
-     - ``make grt-edges-top``, run 039
+     - ``make grt-edges-top``
    * - DRC windows checked, slice and top, in the default draw
      - 57 of 285, 586 of 2,928
-     - 54 of 270, 562 of 2,806
-     - 028, 029, 039, 040; further draws passed: slice seeds 1 to 8 (032,
-       037), rebuilt top seeds 1 and 2 (039); the release's tops passed
-       seeds 1 to 5 (033, 035, 037)
+     - 54 of 270, no draw yet of 2,806
+     - 041 to 044
    * - mutants caught, slice, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
-     - 028, 029
+     - 041, 042
    * - mutants caught, top, all and control
      - 30 of 30, 20 of 20
-     - 30 of 30, 20 of 20
-     - 039, 040
+     - 30 of 30, 19 of 20 (044)
+     - CI on 03c8a4d; 043 and 044 gave 19 of 20 before the sixteen-request case
    * - slice utilization, routed
-     - 51.55%
-     - 55.66%
+     - 52.12%
+     - 55.97%
      - own check
    * - standard cells, slice and top's own
-     - 50,859 and 34,581
-     - 51,603 and 42,298
+     - 52,104 and 34,745
+     - 51,542 and 43,996
      - own check
 
 Figures marked * are estimates (Open items and weaknesses).

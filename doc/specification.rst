@@ -750,9 +750,10 @@ clock-tree leaves nearest to the slice's scan output, about (N - L) / 17
 registers, where N is the count of the top's ``clk`` registers and L the
 length of a slice chain, and chain 16 keeps the rest. The segment follows
 the slice so that every input of a slice keeps the net that the RTL gives
-it. Leaves that hold a synchronizer stay in chain 16, so that no chain
-through a slice ends on one. The flow stitches the top's chains after the
-clock tree is built (``flow/scb_top/scan_restitch.tcl``).
+it. Leaves that hold a flop of an ``scb_sync`` instance stay in chain 16,
+and where a first stage would end a chain, the nearest flop before it that
+is no first stage is moved to the end. The flow stitches the top's chains
+after the clock tree is built (``flow/scb_top/scan_restitch.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -986,8 +987,8 @@ at their rows (``SLICE_ROWS``) for every later netlist.
      - 52.0%
      - 56.0%
    * - slice utilization, routed
-     - 51.55% (run 016)
-     - not yet routed
+     - 52.12% (run 041)
+     - 55.97% (run 042)
    * - top die, width x height
      - 1,211.76 x 239.22 um
      - 1,211.76 x 225.99 um

@@ -34,3 +34,7 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 031,scb_top,signoff (release strip),135.5,0.0,6.9,2,0,5483.4,105cad2
 039,scb_top,signoff (balanced scan chains),61.2,0.0,7.5,1,0,4867.8,d198f32
 040,scb_top,signoff (balanced scan chains strip),107.2,0.0,16.7,1,0,5653.8,d198f32
+041,scb_slice,signoff (mended next segment),40.7,0.0,8.3,41,0,14237.4,6a6c2a8
+042,scb_slice,signoff (mended next segment strip),83.2,0.0,8.3,12,0,14192.4,6a6c2a8
+043,scb_top,signoff (mended next segment),140.9,0.0,11.8,0,0,4949.2,6a6c2a8
+044,scb_top,signoff (mended next segment strip; failed electrical),120.5,0.0,4.8,1,0,5733.5,21b817b
