@@ -92,8 +92,10 @@ ifneq ($(FLOW_VARIANT),base)
 export KEEP_SCAN_CHAINS = 1
 export SKIP_PIN_SWAP = 1
 
-# Built with 15 ps, the strip top missed hold by 6.1 ps at the fast corner
-# in the sign-off on five scan inputs that run straight into the slices
-# (scan_in[13] to u_slice6/scan_in[1]), where the flow had read +15 ps.
-export HOLD_SLACK_MARGIN = 30
+# The sign-off's extraction clocks the slices later than the flow's, so
+# scan inputs that run straight into the slices lose hold there. Built with
+# 15 ps, the strip top missed hold by 6.1 ps at the fast corner (scan_in[13]
+# to u_slice6/scan_in[1]), and built with 30 ps, once its tx_valid buffer
+# was kept, by 0.9 ps (scan_in[1] to u_slice0/scan_in[1]).
+export HOLD_SLACK_MARGIN = 40
 endif
