@@ -526,9 +526,11 @@ Some figures are estimates.
   are one extraction, because the platform's rules hold one process corner.
 
 The hold margin of the tops differs between the revisions.
-  The strip top repairs hold with 30 ps kept over the limit, the base top
+  The strip top repairs hold with 40 ps kept over the limit, the base top
   with 15 ps. The strip top built with 15 ps missed hold by 6.1 ps at the
-  fast corner on five scan inputs that run straight into the slices.
+  fast corner on five scan inputs that run straight into the slices, and
+  the current one built with 30 ps by 0.9 ps on ``scan_in[1]`` into
+  ``u_slice0``.
   Where the flow and the sign-off part was read on the release's strip top,
   on the path from ``scan_in[6]`` into ``u_slice3``: the flow's final report
   gives it +22.2 ps at the fast corner, and a timing query in OpenROAD on

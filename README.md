@@ -24,8 +24,11 @@ sign-off's port buffer check there (`tx_valid` met logic directly), and
 again in run 044 after a first mend (21b817b), because a repair in the clock
 tree stage removed the new buffer. With the buffer kept (613d6c0) the strip
 top was built again in that clone: `tx_valid` is buffered in its final
-netlist and the base top came out byte for byte as before. **The strip top
-is not signed off**: its whole run 045 had not ended at this commit, and its
+netlist and the base top came out byte for byte as before. That layout
+missed hold by 0.9 ps in the sign-off's timing, and with 40 ps of hold
+margin in the strip top's repair (8824716) it meets setup by +126.1 ps and
+hold by +3.2 ps there (`--only slack,electrical`). **The strip top is not
+signed off**: its whole run 045 had not ended at this commit, and its
 figures below are those of run 044, which failed `electrical` alone. A testbench case added after run 043
 (a stalled output FIFO in each slice) ran in the top's bench, coverage and
 mutants again (in CI on 03c8a4d, where the top's mutants came to 30 of 30 and 20 of 20). The runs wrote their figures into
@@ -116,12 +119,14 @@ are in `runs/`.
   to the spine's M5 straps, in a band within a track of its horizontal
   capacity. No grid that keeps the rails joined cured both tops, and the
   grid was not changed.
-- The strip top repairs hold with 30 ps kept over the limit, the base top
+- The strip top repairs hold with 40 ps kept over the limit, the base top
   with 15 ps, because the sign-off's extraction clocks the slices up to
   19 ps later than the flow's (run 038: the sign-off gives each long wire of
   the slices' clock spine one resistor with most of its capacitance at the
   far end). The flow does not repair on the sign-off's extraction, so the
-  margin stays.
+  margin stays. With 30 ps the current strip top missed hold by 0.9 ps on
+  `scan_in[1]` into `u_slice0`; with 40 ps the sign-off's timing reads
+  +3.2 ps.
 - One slice mutant survives each draw: range SRAM 0 enabled on idle cycles
   (all modules), and a debug read that writes its word back (control). No
   test at the ports catches them: with either one, every port of the top
