@@ -135,8 +135,13 @@ top came out byte for byte as before. Its whole run 044 failed ``electrical``
 on ``tx_valid`` again: the buffer stood in the placed database and was gone
 after the clock tree stage, whose repair removes buffers. With the buffer
 kept from repairs (613d6c0), ``tx_valid`` drives ``port_buffer9356`` in the
-final netlist, the base top is again byte for byte the same, and the strip
-top's run 045 was started; it had not ended at this record's commit.
+final netlist, and the base top is again byte for byte the same. That
+strip top missed hold in its first whole run by 0.9 ps at the fast corner,
+on ``scan_in[1]`` into ``u_slice0``, a scan input that runs straight into a
+slice, whose clock the sign-off's extraction delays (run 038). Built with
+40 ps of hold margin instead of 30 (8824716), it meets setup by +126.1 ps
+and hold by +3.2 ps in ``--only slack,electrical``, and its whole run 045
+was started; it had not ended at this record's commit.
 
 Global route (``make grt-edges-top``): the stored route of the base top
 ends with no gcell edge over the adjusted capacity and that of the strip
