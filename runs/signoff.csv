@@ -48,16 +48,16 @@ scb_top,wire_length_um,1.01083e+06
 scb_top_strip,bench_ack_rate_pct,100
 scb_top_strip,bench_ack_to_rtx_cycles,14
 scb_top_strip,bench_slice_op_rate_pct,49.6
-scb_top_strip,cell_area_um2,5733.53
+scb_top_strip,cell_area_um2,6090.14
 scb_top_strip,core_area_um2,64780.7
 scb_top_strip,die_area_um2,273846
 scb_top_strip,excepted_endpoints,272
 scb_top_strip,exceptions,14
-scb_top_strip,hold_slack_ns,0.004781
+scb_top_strip,hold_slack_ns,0.003167
 scb_top_strip,max_delays_ns,21.25
 scb_top_strip,period_ns,1.25
-scb_top_strip,power_mw,252.153
-scb_top_strip,setup_slack_ns,0.120492
+scb_top_strip,power_mw,252.205
+scb_top_strip,setup_slack_ns,0.12606
 scb_top_strip,synth_cells,12912
 scb_top_strip,timed_endpoints,31426
-scb_top_strip,wire_length_um,990526
+scb_top_strip,wire_length_um,993128
