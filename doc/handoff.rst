@@ -12,12 +12,10 @@ the power grid.
 
 The function, the ports and the registers are given in the specification and
 the interface description. These notes give what the chip's top level needs
-to build, place, connect, clock, power, test and reset the block. The
-slice is signed off in both revisions and the top in base from the current
-sources: the sign-off command said SIGNOFF PASS in runs 041 to 043, made
-with ``--record`` (release notes). The strip top is not signed off: run 044
-failed its port buffer check, and run 045 on the mended layout had not
-ended; its figures below are those of run 044. The items that stay open
+to build, place, connect, clock, power, test and reset the block. Both
+levels are signed off in both revisions from the current sources: the
+sign-off command said SIGNOFF PASS in runs 045 to 048, made with
+``--record`` (release notes). The items that stay open
 are listed under Open items and weaknesses. Every figure measured on a layout or in a sign-off run
 is kept in the table Figures at the end, and the text refers to it.
 
@@ -479,7 +477,7 @@ The DRC is sampled.
   windows, favouring those with more signal wire, and ``--seed`` draws
   others. The current layouts passed the draw of their whole runs: 57 of 285
   windows of the base slice, 54 of 270 of the strip slice, 586 of 2,928 of
-  the base top and no draw yet of 2,806 of the strip top. Windows outside the
+  the base top and 562 of 2,806 of the strip top. Windows outside the
   draws were not checked; they lie mostly over the SRAMs and, at the tops,
   over the slices. Markers of the rules that stock blocks break too are not
   judged.
@@ -487,7 +485,7 @@ The DRC is sampled.
 A slice mutant survives in each draw.
   The mutant that keeps range SRAM 0 enabled on idle cycles (all modules)
   and the one that lets a debug read write its word back (control set) are
-  not caught (runs 041 and 042). Run 036 built the bench on the sign-off's
+  not caught (runs 045 and 046). Run 036 built the bench on the sign-off's
   mutated design, before the current changes to the function (neither
   mutated line changed since), and printed every port of the top at every
   clock edge of the ten bench runs: with either mutant the values were the
@@ -560,8 +558,8 @@ The hold margin of the tops differs between the revisions.
 Figures
 -------
 
-The figures are those of runs 041 to 044 and of the own checks on their
-layouts (record ``runs/041_rfc6675_mend.rst``).
+The figures are those of runs 045 to 048 and of the own checks on their
+layouts (record ``runs/045_signoff_all.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -573,30 +571,30 @@ layouts (record ``runs/041_rfc6675_mend.rst``).
    * - slice setup slack, SS, and hold slack, FF
      - +40.7 ps, +8.3 ps
      - +83.2 ps, +8.3 ps
-     - 041, 042
+     - 045, 046
    * - top setup slack, SS, and hold slack, FF
      - +140.9 ps, +11.8 ps
-     - +120.5 ps, +4.8 ps
-     - 043, 044
+     - +126.1 ps, +3.2 ps
+     - 047, 048
    * - flat setup and hold across the hierarchy, ``func``
      - +30.9 ps SS, +9.2 ps FF
      - +73.1 ps SS, +8.7 ps FF
      - own check
    * - flat setup and hold across the hierarchy, ``shift``
      - +14,421.2 ps SS, +9.2 ps FF
-     - +14,372.6 ps SS, +8.7 ps FF
+     - +14,353.7 ps SS, +8.7 ps FF
      - own check
    * - ``clk`` insertion at the top's registers, SS
      - 449.5 to 482.9 ps, skew 33.3 ps
-     - 457.1 to 487.5 ps, skew 30.4 ps
+     - 461.0 to 488.8 ps, skew 27.9 ps
      - own check
    * - ``clk`` mean arrival at the top's port registers, SS
      - 458.2 ps
-     - 477.2 ps
+     - 480.4 ps
      - own check
    * - ``clk`` arrival at the slice clock pins, SS
      - 298.9 to 303.1 ps
-     - 309.8 to 314.3 ps
+     - 312.3 to 326.3 ps
      - own check
    * - ``clk`` insertion of the slice's own tree, SS
      - 188.0 to 203.1 ps, skew 15.1 ps
@@ -604,32 +602,32 @@ layouts (record ``runs/041_rfc6675_mend.rst``).
      - own check
    * - ``mgmt_clk`` insertion, SS
      - 51.2 to 53.2 ps
-     - 52.5 to 54.0 ps
+     - 52.6 to 53.8 ps
      - own check
    * - slice power, workload, TT *
      - 30.41 mW
      - 30.48 mW
-     - 041, 042
+     - 045, 046
    * - top power with the eight slices, workload, TT *
      - 251.6 mW
      - 252.2 mW
-     - 043, 044
+     - 047, 048
    * - slice static IR drop, VDD and VSS *
      - 0.489%, 0.365%
      - 0.434%, 0.311%
-     - 041, 042
+     - 045, 046
    * - top static IR drop, VDD and VSS *
      - 1.217%, 1.138%
-     - not given
-     - 043, 044
+     - 1.226%, 1.170%
+     - 047, 048
    * - top and slice drop added at the worst slice, VDD and VSS *
      - 1.706%, 1.503%, both at ``u_slice0``
-     - not given
-     - ``make check-ir-stack`` on 041 to 044
+     - 1.661%, 1.452%, both at ``u_slice0``
+     - ``make check-ir-stack`` on 045 to 048
    * - pins compared by ``make check-pins``, and pins moved
      - slice 536, top 608
      - none moved, 8 of 8 slices placed alike from the south edge
-     - ``make check-pins`` on the layouts of 041 to 044
+     - ``make check-pins`` on the layouts of 045 to 048
    * - scan chain length, chains 0 to 15: the slice's 3,461 flops and a
        segment of the top's 162 to 177
      - 3,623 to 3,638 flops
@@ -653,23 +651,23 @@ layouts (record ``runs/041_rfc6675_mend.rst``).
      - ``make grt-edges-top``
    * - DRC windows checked, slice and top, in the default draw
      - 57 of 285, 586 of 2,928
-     - 54 of 270, no draw yet of 2,806
-     - 041 to 044
+     - 54 of 270, 562 of 2,806
+     - 045 to 048
    * - mutants caught, slice, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
-     - 041, 042
+     - 045, 046
    * - mutants caught, top, all and control
      - 30 of 30, 20 of 20
-     - 30 of 30, 19 of 20 (044)
-     - CI on 03c8a4d; 043 and 044 gave 19 of 20 before the sixteen-request case
+     - 30 of 30, 20 of 20
+     - 047, 048
    * - slice utilization, routed
      - 52.12%
      - 55.97%
      - own check
    * - standard cells, slice and top's own
      - 52,104 and 34,745
-     - 51,542 and 43,996
+     - 51,542 and 46,815
      - own check
 
 Figures marked * are estimates (Open items and weaknesses).

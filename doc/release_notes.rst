@@ -6,7 +6,8 @@ After release 1.0
 
 These changes follow the release. Every layout of both revisions was made
 again from the changed sources, and each level was signed off again in both
-revisions (runs 041 to 044, ``runs/041_rfc6675_mend.rst``).
+revisions (runs 045 to 048, ``runs/045_signoff_all.rst``; the changes in
+``runs/041_rfc6675_mend.rst``).
 
 - Next segment: rule 3 leaves out the tail hole, which lies above
   ``high_sack``, as RFC 6675 requires. The block makes no rescue
@@ -26,15 +27,10 @@ revisions (runs 041 to 044, ``runs/041_rfc6675_mend.rst``).
   placement (the strip top's ``tx_valid``).
 
 How it was run: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
-6a6c2a8, with ``build/`` a link to a new, empty folder, in 130 minutes. The
-slices' and the base top's runs said SIGNOFF PASS (041 to 043), and the own
-checks, the pin comparison, the stacked IR drop and the hand-off views
-passed; the strip top's run failed ``electrical`` on the unbuffered
-``tx_valid``. After a first port buffer change (21b817b) the strip top's
-run 044 failed the same way, because the clock tree stage's repair removed
-the buffer. With the buffer kept (613d6c0) the strip top was built again in
-that clone, and the base top came out byte for byte as before. The strip
-top is not signed off: its run 045 had not ended at this commit.
+ba0babc, with ``build/`` a link to a new, empty folder, in 248 minutes, exit
+status 0. All four configurations said SIGNOFF PASS (045 to 048), and the
+own checks, the pin comparison, the stacked IR drop and the hand-off views
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -44,21 +40,21 @@ top is not signed off: its run 045 had not ended at this commit.
      - verdict
      - setup SS, hold FF
    * - ``scb_slice``
-     - 041
+     - 045
      - SIGNOFF PASS, 27 checks passed
      - +40.7 ps, +8.3 ps
    * - ``scb_slice_strip``
-     - 042
+     - 046
      - SIGNOFF PASS, 29 checks passed
      - +83.2 ps, +8.3 ps
    * - ``scb_top``
-     - 043
+     - 047
      - SIGNOFF PASS, 28 checks passed
      - +140.9 ps, +11.8 ps
    * - ``scb_top_strip``
-     - 044
-     - run 044: SIGNOFF FAIL, electrical (``tx_valid``); run 045 not ended
-     - +120.5 ps, +4.8 ps
+     - 048
+     - SIGNOFF PASS, 30 checks passed
+     - +126.1 ps, +3.2 ps
 
 ``lock`` was not applicable in the clone, which has no copy of the
 specification's lock beside it; ``signoff lock`` passes in the working copy

@@ -10,7 +10,10 @@ the first ACK set it to ``ack_cum``. Two smaller faults were mended in the
 same layout: the internal invariant assertions were back in the RTL, and
 the top's scan restitch found synchronizers by name and missed one. Every
 layout of both revisions was made again from the changed sources, and all
-four configurations were signed off again in whole runs (041 to 044).
+four configurations were signed off again in whole runs: the slices and
+the base top in runs 041 to 043, and all four again, from one command, in
+runs 045 to 048 (record ``runs/045_signoff_all.rst``), after the strip top
+had failed in run 044.
 
 The cases
 ---------
@@ -140,8 +143,9 @@ strip top missed hold in its first whole run by 0.9 ps at the fast corner,
 on ``scan_in[1]`` into ``u_slice0``, a scan input that runs straight into a
 slice, whose clock the sign-off's extraction delays (run 038). Built with
 40 ps of hold margin instead of 30 (8824716), it meets setup by +126.1 ps
-and hold by +3.2 ps in ``--only slack,electrical``, and its whole run 045
-was started; it had not ended at this record's commit.
+and hold by +3.2 ps in ``--only slack,electrical``. Its whole run was
+started there and was lost with that machine before it ended; runs 045 to
+048 made every layout and run again on a new machine (record 045).
 
 Global route (``make grt-edges-top``): the stored route of the base top
 ends with no gcell edge over the adjusted capacity and that of the strip
@@ -247,16 +251,16 @@ check-handoff``): no line failed. Utilization
 52.12% and 55.97%; clock skew 15.1 and 21.2 ps in the slices, 33.3 and
 30.4 ps in the tops; flat ``func`` timing +30.9 ps setup and +9.2 ps hold in
 base, +73.1 and +8.7 ps in strip; stacked drop 1.706 / 1.503% in base, at
-``u_slice0`` (the strip top's waits for its run 045); no pin moved. The scan chains hold
+``u_slice0`` (the strip top's is in record 045); no pin moved. The scan chains hold
 3,623 to 3,638 flops through the slices, 3,404 in chain 16 and 76 in chain
 17.
 
 What was not run
 ----------------
 
-- No ``--release`` run. The strip top is not signed off: run 045 had not
-  ended, so its IR drop, its stacked drop and its DRC draw are not given,
-  and its figures above are those of run 044.
+- No ``--release`` run. The strip top was not signed off in these runs;
+  its figures above are those of the failed run 044, and run 048 (record
+  045) signed it off.
 - No DRC draw beyond that of each whole run.
 - The restitch's bad-input trial and the assertions' planted faults ran on
   the sources before the function changes.

@@ -38,3 +38,7 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 042,scb_slice,signoff (mended next segment strip),83.2,0.0,8.3,12,0,14192.4,6a6c2a8
 043,scb_top,signoff (mended next segment),140.9,0.0,11.8,0,0,4949.2,6a6c2a8
 044,scb_top,signoff (mended next segment strip; failed electrical),120.5,0.0,4.8,1,0,5733.5,21b817b
+045,scb_slice,signoff (one command on a new machine),40.7,0.0,8.3,41,0,14237.4,ba0babc
+046,scb_slice,signoff (one command on a new machine strip),83.2,0.0,8.3,12,0,14192.4,ba0babc
+047,scb_top,signoff (one command on a new machine),140.9,0.0,11.8,0,0,4949.2,ba0babc
+048,scb_top,signoff (one command on a new machine strip),126.1,0.0,3.2,1,0,6090.1,ba0babc

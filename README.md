@@ -9,31 +9,20 @@ pipe updates. The top level `scb_top` places one hardened partition,
 
 ![The routed top of the base revision: eight slices along the north edge, the spine along the south edge](runs/scb_top_final.png)
 
-**Signed off from the current sources, but for the strip top.** Every layout of
-both revisions was made again after two RFC 6675 rules were mended (rule 3
-of the next segment never offers the tail, above `high_sack`, and a
-retransmission reported before the first ACK is kept in `high_rxt`), the
-RTL's invariant assertions were restored and the top's scan restitch finds
-every synchronizer (record `runs/041_rfc6675_mend.rst`). In a fresh clone of
-6a6c2a8, with `build/` a link to a new, empty folder, `make signoff
-SIGNOFF_FLAGS=--record` built every layout and ran every step in 130
-minutes: `scb_slice`, `scb_slice_strip` and `scb_top` say `SIGNOFF PASS`
-(runs 041 to 043), and the own checks (212 lines), the pin comparison, the
-stacked IR drop and the hand-off views passed. The strip top failed the
-sign-off's port buffer check there (`tx_valid` met logic directly), and
-again in run 044 after a first mend (21b817b), because a repair in the clock
-tree stage removed the new buffer. With the buffer kept (613d6c0) the strip
-top was built again in that clone: `tx_valid` is buffered in its final
-netlist and the base top came out byte for byte as before. That layout
-missed hold by 0.9 ps in the sign-off's timing, and with 40 ps of hold
-margin in the strip top's repair (8824716) it meets setup by +126.1 ps and
-hold by +3.2 ps there (`--only slack,electrical`). **The strip top is not
-signed off**: its whole run 045 had not ended at this commit, and its
-figures below are those of run 044, which failed `electrical` alone. A testbench case added after run 043
-(a stalled output FIFO in each slice) ran in the top's bench, coverage and
-mutants again (in CI on 03c8a4d, where the top's mutants came to 30 of 30 and 20 of 20). The runs wrote their figures into
-`runs/signoff.csv` with `--record`; no `--release` run was made of these
-layouts.
+**Signed off from the current sources.** Every layout of both revisions was
+made again after two RFC 6675 rules were mended (rule 3 of the next segment
+never offers the tail, above `high_sack`, and a retransmission reported
+before the first ACK is kept in `high_rxt`), the RTL's invariant assertions
+were restored, the top's scan restitch finds every synchronizer, and the
+top buffers every input port that meets logic after global placement
+(records `runs/041_rfc6675_mend.rst` and `runs/045_signoff_all.rst`). In a
+fresh clone of ba0babc, with `build/` a link to a new, empty folder, `make
+signoff SIGNOFF_FLAGS=--record` built every layout and ran every step in
+248 minutes with exit status 0: `scb_slice`, `scb_slice_strip`, `scb_top`
+and `scb_top_strip` say `SIGNOFF PASS` (runs 045 to 048), and the own checks
+(212 lines), the pin comparison, the stacked IR drop and the hand-off views
+passed. The runs wrote their figures into `runs/signoff.csv` with
+`--record`; no `--release` run was made of these layouts.
 `signoff/pending` is empty. What stays open is listed under Open below.
 
 Release 1.0 (105cad2, tag `v1.0`, runs 028 to 031, made with `--release`)
@@ -43,38 +32,38 @@ holds the layouts before these changes. Release notes:
 
 ## Targets and results
 
-All figures are those of runs 041 to 044 and of the own checks on their
-layouts (record `runs/041_rfc6675_mend.rst`). A figure marked * is an
+All figures are those of runs 045 to 048 and of the own checks on their
+layouts (record `runs/045_signoff_all.rst`). A figure marked * is an
 estimate: it rests on the SRAM's typical-only timing view and fixed power,
 or, at the top, on the slice's abstract and Liberty views (see Estimates
 below).
 
 | target | limit | `base` | `strip` | run |
 |---|---|---|---|---|
-| ACKs accepted per 100 cycles, spread over the slices | at least 99 | 100 | 100 | sign-off bench, 041 to 044 |
-| operations per 100 cycles, one slice saturated | at least 49.5 | 49.6 | 49.6 | sign-off bench, 041 to 044 |
-| ACK port to retransmit request, no contention | at most 15 cycles | 14 | 14 | sign-off bench, 041 to 044 |
-| slice setup (SS) and hold (FF), routed, OCV | at least 0 | +40.7 ps, +8.3 ps * | +83.2 ps, +8.3 ps * | sign-off, 041 and 042 |
-| top setup (SS) and hold (FF), routed, OCV | at least 0 | +140.9 ps, +11.8 ps * | +120.5 ps, +4.8 ps * | sign-off, 043 and 044 |
-| flat setup (SS) and hold (FF) across the hierarchy, `func` | at least 0 | +30.9 ps, +9.2 ps * | +73.1 ps, +8.7 ps * | own check, layouts of 043 and 044 |
-| slice static IR drop, VDD and VSS | at most 1% | 0.489%, 0.365% * | 0.434%, 0.311% * | sign-off, 041 and 042 |
-| top static IR drop, VDD and VSS | at most 2% | 1.217%, 1.138% * | not given * | sign-off, 043 (strip: run 045 not ended) |
-| top and slice drop added, worst slice, VDD and VSS | at most 3% | 1.706%, 1.503% * | not given * | `make check-ir-stack` on 041 to 043 |
-| power on the sign-off workload, TT, slice and top with its slices | none set | 30.41 mW, 251.6 mW * | 30.48 mW, 252.2 mW * | sign-off, 041 to 044 |
-| DRC, LVS and routing | clean (DRC: no class beyond a stock block's) | clean | clean | sign-off, 041 to 044 |
-| DRC windows checked, slice and top (a draw; see Open) | none set | 57 of 285, 586 of 2,928 | 54 of 270, no draw yet of 2,806 | sign-off, 041 to 044 |
-| die area, slice (goal) | at most 27,522.4 and 25,539.2 um2 | 27,522.4 um2 | 25,539.1 um2 | sign-off, 041 and 042 |
-| die area, top (goal) | at most 289,877.3 and 273,845.7 um2 | 289,877 um2 | 273,846 um2 | sign-off, 043 and 044 |
+| ACKs accepted per 100 cycles, spread over the slices | at least 99 | 100 | 100 | sign-off bench, 045 to 048 |
+| operations per 100 cycles, one slice saturated | at least 49.5 | 49.6 | 49.6 | sign-off bench, 045 to 048 |
+| ACK port to retransmit request, no contention | at most 15 cycles | 14 | 14 | sign-off bench, 045 to 048 |
+| slice setup (SS) and hold (FF), routed, OCV | at least 0 | +40.7 ps, +8.3 ps * | +83.2 ps, +8.3 ps * | sign-off, 045 and 046 |
+| top setup (SS) and hold (FF), routed, OCV | at least 0 | +140.9 ps, +11.8 ps * | +126.1 ps, +3.2 ps * | sign-off, 047 and 048 |
+| flat setup (SS) and hold (FF) across the hierarchy, `func` | at least 0 | +30.9 ps, +9.2 ps * | +73.1 ps, +8.7 ps * | own check, layouts of 047 and 048 |
+| slice static IR drop, VDD and VSS | at most 1% | 0.489%, 0.365% * | 0.434%, 0.311% * | sign-off, 045 and 046 |
+| top static IR drop, VDD and VSS | at most 2% | 1.217%, 1.138% * | 1.226%, 1.170% * | sign-off, 047 and 048 |
+| top and slice drop added, worst slice, VDD and VSS | at most 3% | 1.706%, 1.503% * | 1.661%, 1.452% * | `make check-ir-stack` on 045 to 048 |
+| power on the sign-off workload, TT, slice and top with its slices | none set | 30.41 mW, 251.6 mW * | 30.48 mW, 252.2 mW * | sign-off, 045 to 048 |
+| DRC, LVS and routing | clean (DRC: no class beyond a stock block's) | clean | clean | sign-off, 045 to 048 |
+| DRC windows checked, slice and top (a draw; see Open) | none set | 57 of 285, 586 of 2,928 | 54 of 270, 562 of 2,806 | sign-off, 045 to 048 |
+| die area, slice (goal) | at most 27,522.4 and 25,539.2 um2 | 27,522.4 um2 | 25,539.1 um2 | sign-off, 045 and 046 |
+| die area, top (goal) | at most 289,877.3 and 273,845.7 um2 | 289,877 um2 | 273,846 um2 | sign-off, 047 and 048 |
 | slice utilization, routed | 52% and 56% | 52.12% | 55.97% | own check |
 | top channels between slices | at most 12 um | 1.296 um | 1.296 um | own check |
-| SLVT share of cells, slice and top | at most 32% | 4.51%, 5.32% | 13.34%, 11.60% | own check |
-| clock skew at the registers, slice and top | at most 62.5 ps (5%) | 15.1 ps, 33.3 ps | 21.2 ps, 30.4 ps | own check |
+| SLVT share of cells, slice and top | at most 32% | 4.51%, 5.32% | 13.34%, 8.39% | own check |
+| clock skew at the registers, slice and top | at most 62.5 ps (5%) | 15.1 ps, 33.3 ps | 21.2 ps, 27.9 ps | own check |
 | pins moved from base to strip, slice (536) and top (608) | none | | none | `make check-pins` |
 | longest scan chain, and its shift time at 20 ns | none set | 3,638 flops, 72.8 us | 3,638 flops, 72.8 us | own scan check |
-| mutants caught, slice (all, control) | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off, 041 and 042 |
-| mutants caught, top (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 (044) | CI on 03c8a4d; 043 and 044 gave 19 of 20 before the sixteen-request case |
-| line and branch coverage, top bench | 90% | 99.2%, 98.6% | 99.2%, 98.6% | sign-off, 043 and 044, and CI on 03c8a4d |
-| slice cells at synthesis | 54,000 planned (locked) | 38,387 | 38,387 | sign-off, 041 |
+| mutants caught, slice (all, control) | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off, 045 and 046 |
+| mutants caught, top (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off, 047 and 048 |
+| line and branch coverage, top bench | 90% | 99.2%, 98.6% | 99.2%, 98.6% | sign-off, 047 and 048 |
+| slice cells at synthesis | 54,000 planned (locked) | 38,387 | 38,387 | sign-off, 045 and 046 |
 
 The power of the workload has no limit in the requirements; it is given for
 the chip's budget.
@@ -90,7 +79,7 @@ sign-off judges that it changes no logic and no pin (`[frozen]`).
 | level | `base` | `strip` | standard cells, `base` and `strip` |
 |---|---|---|---|
 | `scb_slice` | 149.904 x 183.600 um (680 rows) | 149.904 x 170.370 um (631 rows) | 52,104 and 51,542 routed |
-| `scb_top` | 1,211.76 x 239.22 um | 1,211.76 x 225.99 um | 34,745 and 43,996 of its own, routed |
+| `scb_top` | 1,211.76 x 239.22 um | 1,211.76 x 225.99 um | 34,745 and 46,815 of its own, routed |
 
 Each slice holds five SRAMs along its north edge and has all its pins on the
 south edge. The top's spine is 55.62 um (206 rows) in both revisions. The
@@ -99,20 +88,17 @@ are in `runs/`.
 
 ## Open
 
-- `scb_top_strip` is not signed off: run 044 failed `electrical` on the
-  unbuffered `tx_valid`, and run 045 on the mended layout had not ended
-  (see above). Its IR drop, stacked drop and DRC draw are not given.
 - The layouts were signed off with `--record`, not `--release`.
 - The sign-off DRC checks a fifth of each die's 10 um windows, a draw that
   `--seed` changes and that favours windows with more signal wire. These
   layouts passed the draw of their whole runs: 57 of 285 and 54 of 270
-  windows of the slices, 586 of 2,928 and no draw yet of 2,806 of the tops. The
+  windows of the slices, 586 of 2,928 and 562 of 2,806 of the tops. The
   other windows were not checked. The further draws of runs 032 to 039 were
   made on the layouts before these changes. Markers of the rules that stock
   blocks break too are not judged.
 - The strip top's global route ends with one gcell edge over the adjusted
   capacity in the spine's upper band, and the base top's with none; a route
-  from scratch gives three in each (`make grt-edges-top`, record 041). The
+  from scratch gives three in each (`make grt-edges-top`, record 045). The
   router says of each that it has free tracks left, and the detailed router
   ends with no violation on both. Trials at global route (runs 034 and 039,
   `make grt-trial-top`) traced such edges to the via stacks from the rails
@@ -125,8 +111,10 @@ are in `runs/`.
   the slices' clock spine one resistor with most of its capacitance at the
   far end). The flow does not repair on the sign-off's extraction, so the
   margin stays. With 30 ps the current strip top missed hold by 0.9 ps on
-  `scan_in[1]` into `u_slice0`; with 40 ps the sign-off's timing reads
-  +3.2 ps.
+  `scan_in[1]` into `u_slice0`; with 40 ps run 048 reads +3.2 ps, on
+  `scan_in[14]` into `u_slice7`. The margin costs area: the strip top holds
+  18,073 hold buffers of its 46,815 standard cells, the base top 6,481 of
+  34,745 (record 045).
 - One slice mutant survives each draw: range SRAM 0 enabled on idle cycles
   (all modules), and a debug read that writes its word back (control). No
   test at the ports catches them: with either one, every port of the top
@@ -162,7 +150,7 @@ constraint checks, the equivalence check of each placed slice netlist against
 the RTL, `signoff run --early` on both levels, the pin comparison of the two
 placed slices, and the project's own checks on the placed slices and with
 their bad inputs. CI builds no routed layout, so the pin comparison of the
-final layouts runs in `make signoff`. A clean run on 03c8a4d, with an empty HOME and beside the strip top's sign-off run, took 12 minutes (10 passed, 0 failed). `make model` runs the
+final layouts runs in `make signoff`. A clean run on 2990765, with an empty HOME, took 19 minutes on the machine of runs 045 to 048 (10 passed, 0 failed). `make model` runs the
 Murphi models outside CI.
 
 `make signoff SIGNOFF_FLAGS=--release` (or `--record`, which writes the
