@@ -272,10 +272,12 @@ check-pins-bad:
 	@echo "the pin comparison fails the bad pair on each planted change and stops on the garbled DEF"
 
 checks: check-scan-slice check-scan-top check-reset check-reset-netlist check-utilization-slice check-channel-top \
-        check-slvt-slice check-slvt-top check-clock-slice check-clock-top check-flat
+        check-slvt-slice check-slvt-top check-clock-slice check-clock-top check-flat \
+        check-metal-spacing-slice check-metal-spacing-top
 
 checks-bad: check-scan-bad check-reset-bad check-utilization-bad check-channel-bad check-slvt-bad \
-            check-clock-bad check-flat-bad check-pins-bad check-ir-stack-bad check-handoff-bad
+            check-clock-bad check-flat-bad check-pins-bad check-ir-stack-bad check-handoff-bad \
+            check-metal-spacing-cases
 
 # IR drop seen by a slice cell
 # The top's drop at each slice plus the slice's own worst drop, against the
@@ -299,3 +301,43 @@ check-ir-stack-bad:
 	grep -q "CHECK ir_stack_bad_VDD 3.100 3.0 FAIL at u_slice3" $(CHECKS)/ir_stack_bad.out
 	grep -q "CHECK ir_stack_bad_VSS 1.929 3.0 PASS" $(CHECKS)/ir_stack_bad.out
 	@echo "the IR check fails a slice that sees 3.1% with the top's drop added"
+
+# M1 to M3 spacing by the lengths of the facing edges, over the whole die
+# The sign-off runs checks/drc/metal_spacing.drc as a deck of its own on each
+# level's GDS, with the rules that it judges. These targets run it with the
+# stock rules too, and print each rule's count: CHECK lines are judged, STOCK
+# lines are not.
+.PHONY: check-metal-spacing-slice check-metal-spacing-top check-metal-spacing-cases check-metal-spacing-stock
+METAL_SPACING_DIR = $(CHECKS)/metal_spacing
+METAL_SPACING_DECK = klayout -b -r checks/drc/metal_spacing.drc -rd stock=1
+# $(call metal_spacing,GDS,TOP CELL,NAME)
+metal_spacing = mkdir -p $(METAL_SPACING_DIR) && \
+  $(METAL_SPACING_DECK) -rd input=$(abspath $(1)) -rd top_cell=$(2) -rd report=$(abspath $(METAL_SPACING_DIR))/$(3).lyrdb \
+    > $(METAL_SPACING_DIR)/$(3).log 2>&1 && grep -q "METAL SPACING FINISHED" $(METAL_SPACING_DIR)/$(3).log && \
+  $(CHECK_PYTHON) checks/metal_spacing.py $(METAL_SPACING_DIR)/$(3).lyrdb --name $(3)
+
+check-metal-spacing-slice:
+	$(call metal_spacing,$(CHECK_SLICE_FINAL).gds,scb_slice,metal_spacing_slice)
+
+check-metal-spacing-top:
+	$(call metal_spacing,$(CHECK_TOP_FINAL).gds,scb_top,metal_spacing_top)
+
+# The deck on a layout of its cases: each case must be marked by exactly the
+# rules that it breaks (tests/cases/metal_spacing_cases.py says which).
+check-metal-spacing-cases:
+	mkdir -p $(METAL_SPACING_DIR)
+	$(CHECK_PYTHON) tests/cases/metal_spacing_cases.py $(METAL_SPACING_DIR)/cases.gds $(METAL_SPACING_DIR)/cases.json
+	$(METAL_SPACING_DECK) -rd input=$(abspath $(METAL_SPACING_DIR))/cases.gds -rd top_cell=cases \
+	  -rd report=$(abspath $(METAL_SPACING_DIR))/cases.lyrdb > $(METAL_SPACING_DIR)/cases.log 2>&1
+	$(CHECK_PYTHON) checks/metal_spacing.py $(METAL_SPACING_DIR)/cases.lyrdb --cases $(METAL_SPACING_DIR)/cases.json
+	@echo "the spacing deck marks each of its bad cases by the rules that they break, and no good case"
+
+# The flow's stock block, its gcd design on asap7 built as installed, and the
+# deck on its GDS: the rules that it breaks are those in the deck's STOCK.
+STOCK_GCD = build/stock_gcd
+check-metal-spacing-stock:
+	mkdir -p $(STOCK_GCD)
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(abspath $(STOCK_GCD)) NUM_CORES=4 \
+	  > $(STOCK_GCD)/flow.log 2>&1 || (tail $(STOCK_GCD)/flow.log; exit 1)
+	$(call metal_spacing,$(STOCK_GCD)/results/asap7/gcd/base/6_final.gds,gcd,metal_spacing_stock_gcd)

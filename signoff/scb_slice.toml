@@ -6,6 +6,12 @@ synth = "build/synth/scb_slice/scb_slice.v"
 def = "build/scb_slice/results/asap7/scb_slice/base/6_final.def"
 gds = "build/scb_slice/results/asap7/scb_slice/base/6_final.gds"
 
+# The kit's deck runs on a draw of windows, and its M1 to M3 spacing rules
+# leave out every gap between an edge of 36 nm or less and a longer one. This
+# deck of the project's measures those rules by edge length over the whole GDS.
+[decks]
+own = ["checks/drc/metal_spacing.drc"]
+
 [[macro]]
 name = "fakeram_256x128"
 

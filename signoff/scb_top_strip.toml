@@ -14,6 +14,12 @@ start = "build/scb_top/results/asap7/scb_top/base/6_final.def"
 keep = ["logic", "pins"]
 reason = "the strip revision changes the outline only: the logic and every pin shape of the base revision's final layout stay"
 
+# The kit's deck runs on a draw of windows, and its M1 to M3 spacing rules
+# leave out every gap between an edge of 36 nm or less and a longer one. This
+# deck of the project's measures those rules by edge length over the whole GDS.
+[decks]
+own = ["checks/drc/metal_spacing.drc"]
+
 # The layout is made with the top's copy of the slice abstract, whose
 # obstructions are clipped to the slice outline so that its pins can be
 # reached.
