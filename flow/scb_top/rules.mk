@@ -62,9 +62,11 @@ TOP_SCRIPTS = flow/scb_top/config.mk flow/common/scan_swap.tcl \
                 scan_stitch.tcl port_buffers.tcl layer_rc.tcl fastroute.tcl placed_report.tcl picture.tcl) \
               $(TOP_SLICE_LEF) $(SCB_SLICE_LIB_SLOW) $(SCB_SLICE_LIB_FAST)
 
-$(TOP_SLICE_LEF): $(SCB_SLICE_LEF) flow/scb_top/slice_lef.py
+# The slice's layout is read for its shapes beyond the outline; the Python
+# of PYTHON_EXE carries KLayout's module.
+$(TOP_SLICE_LEF): $(SCB_SLICE_LEF) $(SCB_SLICE_GDS) flow/scb_top/slice_lef.py
 	mkdir -p $(dir $@)
-	python3 flow/scb_top/slice_lef.py $< $@
+	$(or $(PYTHON_EXE),python3) -B flow/scb_top/slice_lef.py $(SCB_SLICE_LEF) $(SCB_SLICE_GDS) scb_slice $@
 
 floorplan-top: $(TOP_BUILD)/floorplan.stamp
 place-top: $(TOP_BUILD)/place.stamp
