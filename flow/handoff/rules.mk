@@ -19,10 +19,14 @@ handoff_run = $(1) run RUN_SCRIPT=$(CURDIR)/flow/handoff/$(3) RUN_LOG_NAME_STEM=
 
 # $(call handoff_level,FLOW,LEVEL,RESULTS,SETTINGS)
 # Each corner's Liberty is written in a session that loads that corner alone.
+# The abstract also obstructs the level's metal and cuts beyond its outline
+# (the halves of the edge rails and the supply via pads on them, the slices'
+# too at the top), which the writer's bloat leaves out on the north edge.
 define handoff_level
 rm -rf $(HANDOFF)/$(2) $(HANDOFF_LOGS)/$(2)
 mkdir -p $(HANDOFF)/$(2) $(HANDOFF_LOGS)/$(2)
 $(call handoff_run,$(1),$(2),layout_views.tcl,layout,$(4))
+$(HANDOFF_PYTHON) -B flow/common/abstract_edges.py $(HANDOFF)/$(2)/$(2).lef $(3)/6_final.gds $(2) $(HANDOFF)/$(2)/$(2).lef
 $(call handoff_run,$(1),$(2),mode_sdc.tcl,func,HANDOFF_MODE=func HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(2)_func.sdc $(4))
 $(call handoff_run,$(1),$(2),mode_sdc.tcl,shift,HANDOFF_MODE=shift HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(2)_shift.sdc $(4))
 $(call handoff_run,$(1),$(2),timing_view.tcl,slow,CORNERS=slow HANDOFF_TIMING_SDC=$(CURDIR)/constraints/$(2)_func.sdc $(4))
@@ -59,12 +63,20 @@ HANDOFF_CHECK = $(HANDOFF_PYTHON) -B flow/handoff/check_handoff.py \
                 --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
                 --run 'openroad -exit -no_init -no_splash -threads 4'
 
+# Every shape of a level beyond its outline lies under its abstract's
+# obstructions or pins.
+HANDOFF_EDGES = $(HANDOFF_PYTHON) -B flow/handoff/check_edges.py
+
 check-handoff:
 	@status=0; \
 	$(HANDOFF_CHECK) --level scb_slice --dir $(HANDOFF)/scb_slice --clock clk \
 	  --work $(HANDOFF_LOGS)/check/scb_slice || status=1; \
 	$(HANDOFF_CHECK) --level scb_top --dir $(HANDOFF)/scb_top --clock clk --clock mgmt_clk \
 	  --work $(HANDOFF_LOGS)/check/scb_top || status=1; \
+	for level in scb_slice scb_top; do \
+	  $(HANDOFF_EDGES) --lef $(HANDOFF)/$$level/$$level.lef --gds $(HANDOFF)/$$level/$$level.gds --cell $$level \
+	    --name handoff_$$level || status=1; \
+	done; \
 	exit $$status
 
 # A small block whose good views pass, then one fault at a time.
@@ -86,4 +98,12 @@ check-handoff-bad:
 	$(HANDOFF_BLOCK) --lef tests/cases/handoff_block.lef --lib slow=tests/cases/handoff_block_clock_arc.lib \
 	  --work $(HANDOFF_BAD)/clock_arc --name handoff_clock_arc > $(HANDOFF_BAD)/clock_arc.out; test $$? -eq 1
 	grep -q "CHECK handoff_clock_arc_slow_clk_arcs 1 0 FAIL (combinational from clk to ready)" $(HANDOFF_BAD)/clock_arc.out
-	@echo "the hand-off check passes the small block and fails its truncated LEF, its Liberty without the clock pin and its clock arc"
+	$(HANDOFF_PYTHON) -B tests/cases/handoff_edges_cases.py $(HANDOFF_BAD)/edges
+	$(HANDOFF_EDGES) --lef $(HANDOFF_BAD)/edges/edge_block_good.lef --gds $(HANDOFF_BAD)/edges/edge_block.gds \
+	  --cell edge_block --name handoff_edges_good > $(HANDOFF_BAD)/edges_good.out || (cat $(HANDOFF_BAD)/edges_good.out; exit 1)
+	$(HANDOFF_EDGES) --lef $(HANDOFF_BAD)/edges/edge_block_clipped.lef --gds $(HANDOFF_BAD)/edges/edge_block.gds \
+	  --cell edge_block --name handoff_edges_clipped > $(HANDOFF_BAD)/edges_clipped.out; test $$? -eq 1
+	grep -q "CHECK handoff_edges_clipped_beyond_outline 3 0 FAIL (3 shapes beyond the outline of 2 x 1 um, 3 not obstructed" \
+	  $(HANDOFF_BAD)/edges_clipped.out
+	@echo "the hand-off check passes the small block and fails its truncated LEF, its Liberty without the clock pin and its clock arc,"
+	@echo "and the edge check fails an abstract whose obstructions stop at the outline"

@@ -62,11 +62,15 @@ TOP_SCRIPTS = flow/scb_top/config.mk flow/common/scan_swap.tcl \
                 scan_stitch.tcl port_buffers.tcl layer_rc.tcl fastroute.tcl placed_report.tcl picture.tcl) \
               $(TOP_SLICE_LEF) $(SCB_SLICE_LIB_SLOW) $(SCB_SLICE_LIB_FAST)
 
-# The slice's layout is read for its shapes beyond the outline; the Python
-# of PYTHON_EXE carries KLayout's module.
-$(TOP_SLICE_LEF): $(SCB_SLICE_LEF) $(SCB_SLICE_GDS) flow/scb_top/slice_lef.py
+# The top's copy of the slice abstract. The abstract bloats its obstructions
+# 0.023 um past the south and north edges, over the approach to every pin,
+# and the router then finds no access point; the copy clips them to the
+# outline and obstructs instead the slice's real metal and cuts beyond it,
+# read from the slice's layout. The Python of PYTHON_EXE carries KLayout's
+# module.
+$(TOP_SLICE_LEF): $(SCB_SLICE_LEF) $(SCB_SLICE_GDS) flow/common/abstract_edges.py
 	mkdir -p $(dir $@)
-	$(or $(PYTHON_EXE),python3) -B flow/scb_top/slice_lef.py $(SCB_SLICE_LEF) $(SCB_SLICE_GDS) scb_slice $@
+	$(or $(PYTHON_EXE),python3) -B flow/common/abstract_edges.py --clip $(SCB_SLICE_LEF) $(SCB_SLICE_GDS) scb_slice $@
 
 floorplan-top: $(TOP_BUILD)/floorplan.stamp
 place-top: $(TOP_BUILD)/place.stamp
