@@ -14,7 +14,7 @@ The function, the ports and the registers are given in the specification and
 the interface description. These notes give what the chip's top level needs
 to build, place, connect, clock, power, test and reset the block. Both
 levels are signed off in both revisions from the current sources: the
-sign-off command said SIGNOFF PASS in runs 045 to 048, made with
+sign-off command said SIGNOFF PASS in runs 049 to 052, made with
 ``--record`` (release notes). The items that stay open
 are listed under Open items and weaknesses. Every figure measured on a layout or in a sign-off run
 is kept in the table Figures at the end, and the text refers to it.
@@ -149,7 +149,15 @@ same amount, because the top's height is the spine and a slice.
 The top routes signals and the clock up to M7 and carries power on M1, M2
 and M5 to M9. M8 and M9 carry power only. The top's abstract blocks every
 layer from M1 to M9 over the whole outline, so no wire of the chip may cross
-the block.
+the block. The block's metal reaches past its outline on the south and
+north edges: half of each edge rail on M1 and M2 (9 nm), the cuts on those
+rails, and the supply via pads on them, on M3 (17 nm), M4 (12 nm) and, from
+the slices at the north edge, M5 (23 nm). The abstract obstructs each of
+these shapes on its own layer (``flow/common/abstract_edges.py``; ``make
+check-handoff`` holds every shape beyond the outline to the abstract's
+obstructions). The chip's router must keep them as they are: obstructions
+clipped to the outline let it draw wires closer to that metal than the
+kit's spacing.
 
 Top pins
 ~~~~~~~~
@@ -472,20 +480,32 @@ Resets).
 Open items and weaknesses
 -------------------------
 
-The DRC is sampled.
-  The sign-off command runs the deck on a draw of a fifth of the die's 10 um
-  windows, favouring those with more signal wire, and ``--seed`` draws
-  others. The current layouts passed the draw of their whole runs: 57 of 285
-  windows of the base slice, 54 of 270 of the strip slice, 586 of 2,928 of
-  the base top and 562 of 2,806 of the strip top. Windows outside the
-  draws were not checked; they lie mostly over the SRAMs and, at the tops,
-  over the slices. Markers of the rules that stock blocks break too are not
-  judged.
+The kit's DRC deck is sampled.
+  The sign-off command runs the kit's deck on a draw of a fifth of the die's
+  10 um windows, favouring those with more signal wire, and ``--seed``
+  draws others. The current layouts passed the draw of their whole runs: 57
+  of 285 windows of the base slice, 54 of 270 of the strip slice, 586 of
+  2,928 of the base top and 562 of 2,806 of the strip top. Windows outside
+  the draws were not checked by the kit's deck; they lie mostly over the
+  SRAMs and, at the tops, over the slices. Markers of the rules that stock
+  blocks break too are not judged.
+
+The kit's deck leaves out M1 to M3 gaps at short edges.
+  Its rules S.1 and S.2 of M1, M2 and M3 drop every gap that touches an
+  edge of 36 nm or less, or a longer one, so a gap under 18 nm at a wire's
+  end passes. The project's deck ``checks/drc/metal_spacing.drc``, which
+  the sign-off runs over each whole GDS, measures S.1 to S.5 by the lengths
+  of the facing edges and found no marker of a judged rule in any layout
+  (runs 049 to 052). It does not judge M3.S.2 (25 nm between an edge of
+  36 nm or less and a longer one), which the flow's stock block breaks too:
+  the layouts break it at 21 nm along the 34 nm edge of the M3 pad of each
+  supply via ``VIA23_1_3_36_36`` where a signal wire passes (Figures). The
+  item stands as a ``tool:`` row in ``signoff/pending``.
 
 A slice mutant survives in each draw.
   The mutant that keeps range SRAM 0 enabled on idle cycles (all modules)
   and the one that lets a debug read write its word back (control set) are
-  not caught (runs 045 and 046). Run 036 built the bench on the sign-off's
+  not caught (runs 049 and 050). Run 036 built the bench on the sign-off's
   mutated design, before the current changes to the function (neither
   mutated line changed since), and printed every port of the top at every
   clock edge of the ten bench runs: with either mutant the values were the
@@ -497,20 +517,20 @@ A slice mutant survives in each draw.
   the mutant bars are met with 29 of 30 and 19 of 20.
 
 The tops' global routes end over capacity.
-  The strip top's final global route ends with one gcell edge over the
-  adjusted capacity and the base top's with none; routes from scratch give
-  three in each (``make grt-edges-top``, which clears the database's old
-  markers and routes the final database again). Every edge over lies in the
-  spine's upper band, where the long repeated wires to the slices run on M4,
-  and has one of the spine's M5 straps in its gcells, with the rails' via
-  stacks to M5, whose M4 landings take horizontal tracks. Trials at global
-  route (runs 034 and 039, ``make grt-trial-top``) confirm it: without the
-  rails' connection to M5 neither top has an edge over, and no grid that
-  keeps the rails joined, nor cell padding, placement density or a larger
-  reserve in the band, cured both tops. A grid change reopens the tops'
-  drop, DRC and timing sign-off, so it was left for a later revision. Every
-  edge over still has free tracks, and the detailed router ends with no
-  violation on both tops.
+  The strip top's final global route ends with four gcell edges over the
+  adjusted capacity (at x 591.1 um, y 32.5 to 35.3 um) and the base top's
+  with none; routes from scratch give 21 in strip and 2 in base (``make
+  grt-edges-top``, which clears the database's old markers and routes the
+  final database again). The report puts a supply strap of the spine in the
+  gcells of every edge it lists, nearly all of them M5 straps with the
+  rails' via stacks to M5, whose M4 landings take horizontal tracks. Trials
+  at global route on earlier layouts (runs 034 and 039, ``make
+  grt-trial-top``) found that without the rails' connection to M5 neither
+  top had an edge over, and that no grid that keeps the rails joined, nor
+  cell padding, placement density or a larger reserve in the band, cured
+  both tops. A grid change reopens the tops' drop, DRC and timing sign-off,
+  so it was left for a later revision. Every edge over still has free
+  tracks, and the detailed router ends with no violation on both tops.
 
 Some figures are estimates.
   The SRAM (``fakeram_256x128``) has a typical timing view alone, which every
@@ -527,8 +547,9 @@ The hold margin of the tops differs between the revisions.
   The strip top repairs hold with 40 ps kept over the limit, the base top
   with 15 ps. The strip top built with 15 ps missed hold by 6.1 ps at the
   fast corner on five scan inputs that run straight into the slices, and
-  the current one built with 30 ps by 0.9 ps on ``scan_in[1]`` into
-  ``u_slice0``.
+  one built with 30 ps by 0.9 ps on ``scan_in[1]`` into ``u_slice0``. The
+  margin costs area: 17,484 of the strip top's 46,768 standard cells are
+  hold buffers, against 5,601 of 33,662 in the base top.
   Where the flow and the sign-off part was read on the release's strip top,
   on the path from ``scan_in[6]`` into ``u_slice3``: the flow's final report
   gives it +22.2 ps at the fast corner, and a timing query in OpenROAD on
@@ -558,8 +579,8 @@ The hold margin of the tops differs between the revisions.
 Figures
 -------
 
-The figures are those of runs 045 to 048 and of the own checks on their
-layouts (record ``runs/045_signoff_all.rst``).
+The figures are those of runs 049 to 052 and of the own checks on their
+layouts (record ``runs/049_metal_spacing.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -571,71 +592,71 @@ layouts (record ``runs/045_signoff_all.rst``).
    * - slice setup slack, SS, and hold slack, FF
      - +40.7 ps, +8.3 ps
      - +83.2 ps, +8.3 ps
-     - 045, 046
+     - 049, 050
    * - top setup slack, SS, and hold slack, FF
-     - +140.9 ps, +11.8 ps
-     - +126.1 ps, +3.2 ps
-     - 047, 048
+     - +144.4 ps, +13.5 ps
+     - +102.4 ps, +11.3 ps
+     - 051, 052
    * - flat setup and hold across the hierarchy, ``func``
      - +30.9 ps SS, +9.2 ps FF
      - +73.1 ps SS, +8.7 ps FF
      - own check
    * - flat setup and hold across the hierarchy, ``shift``
-     - +14,421.2 ps SS, +9.2 ps FF
-     - +14,353.7 ps SS, +8.7 ps FF
+     - +14,371.3 ps SS, +9.2 ps FF
+     - +14,409.2 ps SS, +8.7 ps FF
      - own check
    * - ``clk`` insertion at the top's registers, SS
-     - 449.5 to 482.9 ps, skew 33.3 ps
-     - 461.0 to 488.8 ps, skew 27.9 ps
+     - 435.6 to 465.9 ps, skew 30.3 ps
+     - 436.2 to 478.5 ps, skew 42.3 ps
      - own check
    * - ``clk`` mean arrival at the top's port registers, SS
-     - 458.2 ps
-     - 480.4 ps
+     - 445.8 ps
+     - 452.1 ps
      - own check
    * - ``clk`` arrival at the slice clock pins, SS
-     - 298.9 to 303.1 ps
-     - 312.3 to 326.3 ps
+     - 303.3 to 309.5 ps
+     - 298.4 to 302.9 ps
      - own check
    * - ``clk`` insertion of the slice's own tree, SS
      - 188.0 to 203.1 ps, skew 15.1 ps
      - 192.4 to 213.6 ps, skew 21.2 ps
      - own check
    * - ``mgmt_clk`` insertion, SS
-     - 51.2 to 53.2 ps
-     - 52.6 to 53.8 ps
+     - 53.0 to 54.2 ps
+     - 53.7 to 54.3 ps
      - own check
    * - slice power, workload, TT *
      - 30.41 mW
      - 30.48 mW
-     - 045, 046
+     - 049, 050
    * - top power with the eight slices, workload, TT *
      - 251.6 mW
-     - 252.2 mW
-     - 047, 048
+     - 252.1 mW
+     - 051, 052
    * - slice static IR drop, VDD and VSS *
      - 0.489%, 0.365%
      - 0.434%, 0.311%
-     - 045, 046
+     - 049, 050
    * - top static IR drop, VDD and VSS *
-     - 1.217%, 1.138%
-     - 1.226%, 1.170%
-     - 047, 048
+     - 1.217%, 1.137%
+     - 1.226%, 1.162%
+     - 051, 052
    * - top and slice drop added at the worst slice, VDD and VSS *
-     - 1.706%, 1.503%, both at ``u_slice0``
-     - 1.661%, 1.452%, both at ``u_slice0``
-     - ``make check-ir-stack`` on 045 to 048
+     - 1.706%, 1.502%, both at ``u_slice0``
+     - 1.661%, 1.453%, both at ``u_slice0``
+     - ``make check-ir-stack`` on 049 to 052
    * - pins compared by ``make check-pins``, and pins moved
      - slice 536, top 608
      - none moved, 8 of 8 slices placed alike from the south edge
-     - ``make check-pins`` on the layouts of 045 to 048
+     - ``make check-pins`` on the layouts of 049 to 052
    * - scan chain length, chains 0 to 15: the slice's 3,461 flops and a
-       segment of the top's 162 to 177
-     - 3,623 to 3,638 flops
-     - 3,623 to 3,638 flops
+       segment of the top's 158 to 178
+     - 3,619 to 3,639 flops
+     - 3,619 to 3,639 flops
      - own check
    * - scan chain length, chains 16 and 17
-     - 3,404 and 76 flops
-     - 3,404 and 76 flops
+     - 3,473 and 76 flops
+     - 3,473 and 76 flops
      - own check
    * - shift time of a load, longest chain, at 20 ns
      - 72.8 us
@@ -645,29 +666,39 @@ layouts (record ``runs/045_signoff_all.rst``).
      - from edge 3
      - from edge 3
      - own check
-   * - top global route, gcell edges over the adjusted capacity at its end
-     - 0
-     - 1
+   * - top global route, gcell edges over the adjusted capacity at its end,
+       and in a route from scratch
+     - 0, 2
+     - 4, 21
      - ``make grt-edges-top``
-   * - DRC windows checked, slice and top, in the default draw
+   * - kit DRC deck: windows checked, slice and top, in the default draw
      - 57 of 285, 586 of 2,928
      - 54 of 270, 562 of 2,806
-     - 045 to 048
+     - 049 to 052
+   * - project's spacing deck, whole GDS: markers of judged rules
+     - none in slice and top
+     - none in slice and top
+     - 049 to 052
+   * - M3.S.2 markers (not judged; the stock block's kind), slice and the
+       top's own wiring
+     - 2,531 and 3,246
+     - 2,416 and 3,676
+     - ``make check-metal-spacing-slice`` and ``-top``
    * - mutants caught, slice, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
-     - 045, 046
+     - 049, 050
    * - mutants caught, top, all and control
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
-     - 047, 048
+     - 051, 052
    * - slice utilization, routed
      - 52.12%
      - 55.97%
      - own check
    * - standard cells, slice and top's own
-     - 52,104 and 34,745
-     - 51,542 and 46,815
+     - 52,104 and 33,662
+     - 51,542 and 46,768
      - own check
 
 Figures marked * are estimates (Open items and weaknesses).

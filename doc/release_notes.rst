@@ -6,8 +6,8 @@ After release 1.0
 
 These changes follow the release. Every layout of both revisions was made
 again from the changed sources, and each level was signed off again in both
-revisions (runs 045 to 048, ``runs/045_signoff_all.rst``; the changes in
-``runs/041_rfc6675_mend.rst``).
+revisions (runs 049 to 052, ``runs/049_metal_spacing.rst``; the changes in
+``runs/041_rfc6675_mend.rst`` and ``runs/049_metal_spacing.rst``).
 
 - Next segment: rule 3 leaves out the tail hole, which lies above
   ``high_sack``, as RFC 6675 requires. The block makes no rescue
@@ -25,12 +25,24 @@ revisions (runs 045 to 048, ``runs/045_signoff_all.rst``; the changes in
 - The slice outline is held at the rows set at the RTL freeze.
 - The top buffers every input port that meets logic after global
   placement (the strip top's ``tx_valid``).
+- The top's router sees the slice's metal and cuts beyond the slice outline
+  (e5db742): a gap of 14 nm between a top M3 wire and a slice's supply via
+  pad is gone from the base top.
+- The sign-off runs the project's deck ``checks/drc/metal_spacing.drc``,
+  which measures M1 to M3 spacing by the lengths of the facing edges over
+  each whole GDS, because the kit's deck leaves out gaps at short edges (a
+  ``tool:`` row in ``signoff/pending``). M3.S.2, which the flow's stock
+  block breaks too, is measured and not judged.
+- The hand-off abstracts obstruct each level's metal and cuts beyond its
+  outline, and ``make check-handoff`` holds them to it (3f74ac3).
 
 How it was run: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
-ba0babc, with ``build/`` a link to a new, empty folder, in 248 minutes, exit
-status 0. All four configurations said SIGNOFF PASS (045 to 048), and the
+e5db742, with ``build/`` a link to a new, empty folder, in 168 minutes, exit
+status 0. All four configurations said SIGNOFF PASS (049 to 052), and the
 own checks, the pin comparison, the stacked IR drop and the hand-off views
-passed.
+passed. The hand-off views were then made again at 3f74ac3 in both
+revisions (``make handoff`` and ``make check-handoff``) from the same
+layouts; the sign-off does not read them.
 
 .. list-table::
    :header-rows: 1
@@ -40,21 +52,21 @@ passed.
      - verdict
      - setup SS, hold FF
    * - ``scb_slice``
-     - 045
+     - 049
      - SIGNOFF PASS, 27 checks passed
      - +40.7 ps, +8.3 ps
    * - ``scb_slice_strip``
-     - 046
+     - 050
      - SIGNOFF PASS, 29 checks passed
      - +83.2 ps, +8.3 ps
    * - ``scb_top``
-     - 047
+     - 051
      - SIGNOFF PASS, 28 checks passed
-     - +140.9 ps, +11.8 ps
+     - +144.4 ps, +13.5 ps
    * - ``scb_top_strip``
-     - 048
+     - 052
      - SIGNOFF PASS, 30 checks passed
-     - +126.1 ps, +3.2 ps
+     - +102.4 ps, +11.3 ps
 
 ``lock`` was not applicable in the clone, which has no copy of the
 specification's lock beside it; ``signoff lock`` passes in the working copy

@@ -42,3 +42,7 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 046,scb_slice,signoff (one command on a new machine strip),83.2,0.0,8.3,12,0,14192.4,ba0babc
 047,scb_top,signoff (one command on a new machine),140.9,0.0,11.8,0,0,4949.2,ba0babc
 048,scb_top,signoff (one command on a new machine strip),126.1,0.0,3.2,1,0,6090.1,ba0babc
+049,scb_slice,signoff (spacing deck on the whole GDS),40.7,0.0,8.3,41,0,14237.4,e5db742
+050,scb_slice,signoff (spacing deck on the whole GDS strip),83.2,0.0,8.3,12,0,14192.4,e5db742
+051,scb_top,signoff (slice metal beyond its outline seen by the router),144.4,0.0,13.5,0,0,4828.7,e5db742
+052,scb_top,signoff (slice metal beyond its outline seen by the router strip),102.4,0.0,11.3,4,0,6073.7,e5db742
