@@ -172,7 +172,7 @@ the RTL, `signoff run --early` on both levels, the pin comparison of the two
 placed slices, and the project's own checks on the placed slices and with
 their bad inputs, among them the spacing deck on its 15 drawn cases
 (`make check-metal-spacing-cases`). CI builds no routed layout, so the pin comparison of the
-final layouts runs in `make signoff`. A clean run on e5db742, with an empty HOME, took 13 minutes on the machine of runs 049 to 052 (10 passed, 0 failed). `make model` runs the
+final layouts runs in `make signoff`. A clean run on 3f74ac3, with an empty HOME, took 12 minutes on the machine of runs 049 to 052 (10 passed, 0 failed). `make model` runs the
 Murphi models outside CI.
 
 `make signoff SIGNOFF_FLAGS=--release` (or `--record`, which writes the
